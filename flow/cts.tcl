@@ -139,6 +139,62 @@ proc best_tap {tree_nets target leaf_delay x y} {
 
 source $flow_dir/clock_balance.tcl
 
+# Useful skew for the forwarding registers
+# The lane adder runs from read_data_q (read gate), product_q (product gate)
+# and the select registers (the lane's free registers) into fwd_near_q
+# (forwarding gate), and was the worst path of runs R2 and R3: the read
+# group's registers were clocked 24 ps after the forwarding group's at SS,
+# and with the derates on the 300 ps of tree that the two branches do not
+# share, the capture edge came 78 ps before the launch edge. The forwarding
+# gate of each lane is padded until its registers sit the forward lead after
+# the latest of the lane's launching groups. The forwarding group launches
+# only into itself and into write_data_q through one mux, which has hundreds
+# of ps to spare, so the later edge costs no other path.
+set forward_lead 50.0
+update_clock_timing
+set launch_means [dict create]
+set forward_means [dict create]
+set forward_heads [dict create]
+dict for {net group} [leaf_groups] {
+  lassign $group pad head pins
+  if {![regexp {^g_lane\\?\[(\d+)\\?\]} [get_full_name [lindex $pins 0]] -> lane]} {
+    continue
+  }
+  set values {}
+  foreach pin $pins {
+    set arrival [clock_arrival $pin ss]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {[string match *u_gate_forward* $head]} {
+    dict lappend forward_means $lane {*}$values
+    dict set forward_heads $lane $head
+  } elseif {[string match *u_gate_read* $head] || [string match *u_gate_product* $head]
+            || [string match clock_free_root* $head]} {
+    dict lappend launch_means $lane.$head {*}$values
+  }
+}
+set forward_pads 0
+dict for {lane head} $forward_heads {
+  set latest 0.0
+  dict for {key values} $launch_means {
+    if {[string match $lane.* $key]} {
+      set latest [expr {max($latest, [mean $values])}]
+    }
+  }
+  set forward_mean [mean [dict get $forward_means $lane]]
+  set count [expr {int(floor(($latest + $forward_lead - $forward_mean) / $pad_step + 0.5))}]
+  if {$count > 0} {
+    pad_clock_input [[$block findInst $head] findITerm CLK] $count
+    incr forward_pads $count
+  }
+  puts [format "lane %s: latest launching group %.1f ps, forwarding registers %.1f ps at SS, %d pad buffers" \
+    $lane $latest $forward_mean [expr {max($count, 0)}]]
+}
+detailed_placement
+spread_report "after forwarding skew ($forward_pads buffers)"
+
 # Lane registers at the macro pins
 # These launch the SRAM inputs and capture its read data, so the macro clock
 # is set against their mean arrival.
@@ -243,6 +299,120 @@ source $::env(SDC)
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Skew scheduling by group
+# With about 440 ps of tree and the 5% derates, a path whose two ends hang
+# on different groups loses about 40 ps to the derates, and the worst paths
+# after the forwarding skew (run B3) ran between groups that the balance had
+# set level: u_ingress.edge_data_q into u_select.sort_q (-23.5 ps, 71
+# endpoints), factor_q into product_q (-26.3 ps) and far_select_q into
+# fwd_near_q (-18.5 ps). Each round reads the worst setup slack at SS into a
+# group's registers and out of them, and delays a group whose inputs fail by
+# half the gap between the two, in whole pad buffers and at most three a
+# round, so that a group can only trade slack that its outputs have spare.
+# Groups with port registers or registers at the SRAM pins stay where the
+# port skew and the SRAM clock lead were set. Hold that the later edges cost
+# is repaired at FF below.
+set stream_inputs [get_ports {pix_* bev_* tile_*} -filter "direction == input"]
+set stream_outputs [get_ports {pix_* bev_* tile_*} -filter "direction == output"]
+set port_cells [concat \
+  [get_fanout -flat -from $stream_inputs -endpoints_only -only_cells] \
+  [get_fanin -flat -to $stream_outputs -startpoints_only -only_cells]]
+set fixed_pins [dict create]
+foreach pin [concat [clock_pins_of $port_cells] $sram_register_pins] {
+  dict set fixed_pins [get_full_name $pin] 1
+}
+proc pin_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set scheduled 0
+for {set round 1} {$round <= 3} {incr round} {
+  update_clock_timing
+  set moves {}
+  dict for {net group} [leaf_groups] {
+    lassign $group pad head pins
+    if {$head ne ""} {
+      dict lappend head_pins $head {*}$pins
+    }
+  }
+  dict for {head pins} $head_pins {
+    set fixed 0
+    foreach pin $pins {
+      if {[dict exists $fixed_pins [get_full_name $pin]]} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      continue
+    }
+    set cells [get_cells -of_objects $pins]
+    set in [pin_slack [get_pins -of_objects $cells -filter "direction == input && is_register_clock == 0"]]
+    set out [pin_slack [get_pins -of_objects $cells -filter "direction == output"]]
+    if {$in >= 0 || $out <= $in} {
+      continue
+    }
+    set delay [expr {min(($out - $in) / 2.0, -$in)}]
+    set count [expr {min(3, int(floor($delay / $pad_step)))}]
+    if {$count > 0} {
+      lappend moves $head $count $in $out
+    }
+  }
+  unset head_pins
+  foreach {head count in out} $moves {
+    pad_clock_input [clock_input [$block findInst $head]] $count
+    incr scheduled $count
+    puts [format "skew round %d: %s later by %d pad buffers (in %.1f ps, out %.1f ps)" \
+      $round $head $count $in $out]
+  }
+  if {![llength $moves]} {
+    break
+  }
+  detailed_placement
+}
+puts "skew scheduling: $scheduled pad buffers"
+
+# Early port registers
+# The later groups above lift the mean arrival that port budgets count from,
+# and in run B4 u_drain.tile_end_ready_q stood 32.8 ps ahead of it at SS,
+# against a bar of 30 ps. Each port register more than the port margin ahead
+# of the mean at SS gets pad buffers at its own clock pin.
+set port_margin 20.0
+update_clock_timing
+set core_arrivals {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  set arrival [clock_arrival $pin ss]
+  if {$arrival ne ""} {
+    lappend core_arrivals $arrival
+  }
+}
+set core_mean [mean $core_arrivals]
+set port_pads 0
+foreach pin [clock_pins_of $port_cells] {
+  set arrival [clock_arrival $pin ss]
+  if {$arrival eq "" || $arrival - $core_mean >= -$port_margin} {
+    continue
+  }
+  set count [expr {int(ceil(($core_mean - $port_margin - $arrival) / $pad_step))}]
+  pad_clock_input [sta::sta_to_db_pin $pin] $count
+  incr port_pads $count
+  puts [format "%s: %.1f ps ahead of the mean at SS, %d pad buffers" [get_full_name $pin] \
+    [expr {$core_mean - $arrival}] $count]
+}
+if {$port_pads} {
+  detailed_placement
+}
+puts "port register pads: $port_pads"
+source $::env(SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Tree figures
 report_clock_latency -scenes ss
 report_clock_latency -scenes ff
@@ -272,11 +442,6 @@ foreach pin $sram_clock_pins {
 }
 
 # Port registers against the mean
-set stream_inputs [get_ports {pix_* bev_* tile_*} -filter "direction == input"]
-set stream_outputs [get_ports {pix_* bev_* tile_*} -filter "direction == output"]
-set port_cells [concat \
-  [get_fanout -flat -from $stream_inputs -endpoints_only -only_cells] \
-  [get_fanin -flat -to $stream_outputs -startpoints_only -only_cells]]
 foreach corner {ss ff} {
   set worst 0.0
   set worst_pin ""

@@ -5,12 +5,16 @@ ROUTE_ENV = BUILD_DIR=$(LSE_BUILD) SDC=constraints/func.sdc THREADS=$(THREADS)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 CTS_INPUTS = $(LSE_BUILD)/2_place.odb flow/cts.tcl $(wildcard flow/clock_balance.tcl flow/scan_order.tcl) flow/libraries.tcl $(CONSTRAINTS)
-ROUTE_INPUTS = $(LSE_BUILD)/3_cts.odb flow/route.tcl flow/libraries.tcl $(CONSTRAINTS)
+GROUTE_INPUTS = $(LSE_BUILD)/3_cts.odb flow/groute.tcl flow/libraries.tcl $(CONSTRAINTS)
+ROUTE_INPUTS = $(LSE_BUILD)/4_groute.odb flow/route.tcl flow/libraries.tcl $(CONSTRAINTS)
 FINAL_INPUTS = $(LSE_BUILD)/4_route.odb flow/final.tcl flow/stream.py flow/final_picture.py \
   flow/libraries.tcl $(CONSTRAINTS)
 
 # Stage stamps, as for placement
 $(LSE_BUILD)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(call stage_stamp,)
+
+$(LSE_BUILD)/stamps/groute: $(GROUTE_INPUTS) FORCE
 	$(call stage_stamp,)
 
 $(LSE_BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
@@ -25,6 +29,11 @@ $(LSE_BUILD)/3_cts.odb: $(LSE_BUILD)/stamps/cts
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts.tcl > $(LSE_BUILD)/logs/cts.log 2>&1 \
 	  || { tail -20 $(LSE_BUILD)/logs/cts.log; exit 1; }
 
+$(LSE_BUILD)/4_groute.odb: $(LSE_BUILD)/stamps/groute
+	@mkdir -p $(LSE_BUILD)/logs
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/groute.tcl > $(LSE_BUILD)/logs/groute.log 2>&1 \
+	  || { tail -20 $(LSE_BUILD)/logs/groute.log; exit 1; }
+
 $(LSE_BUILD)/4_route.odb: $(LSE_BUILD)/stamps/route
 	@mkdir -p $(LSE_BUILD)/logs
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/route.tcl > $(LSE_BUILD)/logs/route.log 2>&1 \
@@ -35,8 +44,9 @@ $(LSE_BUILD)/6_final.odb $(LSE_BUILD)/6_final.gds $(LSE_BUILD)/6_final.spef &: $
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/final.tcl > $(LSE_BUILD)/logs/final.log 2>&1 \
 	  || { tail -20 $(LSE_BUILD)/logs/final.log; exit 1; }
 
-.PHONY: cts route final gds check-clock-slew
+.PHONY: cts groute route final gds check-clock-slew
 cts: $(LSE_BUILD)/3_cts.odb
+groute: $(LSE_BUILD)/4_groute.odb
 route: $(LSE_BUILD)/4_route.odb
 final gds: $(LSE_BUILD)/6_final.gds
 
