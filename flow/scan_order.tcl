@@ -224,6 +224,22 @@ foreach member $core_sequence {
 lappend chains $chain
 lappend chains [concat {*}[dict get $sequences apb_pclk]]
 
+# Loads on a net: input pins and ports that the net drives
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Chain ends
 # Each chain keeps the buffers that the placement put after scan_in and
 # before scan_out. The first flop takes the net that fed the old first flop,
@@ -253,11 +269,20 @@ for {set index 0} {$index < 9} {incr index} {
   }
   lappend heads $net
 
+  # The walk back from scan_out passes only buffers whose output feeds the
+  # chain end alone. A repair buffer that also drives functional loads stays
+  # on its flop: in run R3 moving such a buffer to the new last flop changed
+  # the next state of 44 registers in lanes 10 and 14, which the sign-off's
+  # equivalence check found after the tree.
   set tail [$block findBTerm "scan_out\[$index\]"]
   set driver [[$tail getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]
+         && [sink_count [$tail getNet]] == 1} {
     set tail [[$driver getInst] findITerm A]
     set driver [[$tail getNet] getFirstOutput]
+  }
+  while {$driver ne "NULL" && [string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
   if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
     error "scan order: scan_out\[$index\] is not driven by a scan flop through buffers"
