@@ -9,9 +9,11 @@ source $platform/setRC.tcl
 set_thread_count $::env(THREADS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# The platform's clock wire estimate is 51 ohm/um, more than twice M5's, and
-# sizes a far deeper tree than the M5 and M6 wiring needs.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated as M3 (36 ohm/um). The tree is routed on M2 to
+# M7, and the leaf nets land on M2 and M3: with the M5 estimate (19 ohm/um)
+# of the earlier runs, the routed leaves of run R3 reached 156 ps of slew at
+# TT on 148 register clock pins, against the 60 ps limit.
+set_wire_rc -clock -layer M3
 
 set block [ord::get_db_block]
 set start_instances [llength [$block getInsts]]
@@ -501,7 +503,7 @@ foreach net $tree_nets {
 }
 puts "trunk nets with the double-spacing rule: $trunk"
 
-write_db $build_dir/3_cts.odb
+write_db $build_dir/3_0_cts.odb
 
 # Reports
 estimate_parasitics -placement

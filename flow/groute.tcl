@@ -7,7 +7,7 @@ read_db $build_dir/3_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M3
 set_thread_count $::env(THREADS)
 
 # Global route
@@ -38,7 +38,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 20 -max_passes 200
-repair_timing -hold -hold_margin 3
+# Hold is repaired with 6 ps of margin: with 3 ps, six SRAM write data pins
+# of run R3 ended 1.2 ps short at FF on the extracted layout.
+repair_timing -hold -hold_margin 6
+# Hold buffers can leave a weak driver on a long net (in trial B5 a scan input
+# at 378 ps against the library's 320 ps), so slew is repaired once more.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt

@@ -4,7 +4,7 @@ ROUTE_OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 ROUTE_ENV = BUILD_DIR=$(LSE_BUILD) SDC=constraints/func.sdc THREADS=$(THREADS)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
-CTS_INPUTS = $(LSE_BUILD)/2_place.odb flow/cts.tcl $(wildcard flow/clock_balance.tcl flow/scan_order.tcl) flow/libraries.tcl $(CONSTRAINTS)
+CTS_INPUTS = $(LSE_BUILD)/2_place.odb flow/cts.tcl flow/cts_shift.tcl $(wildcard flow/clock_balance.tcl flow/scan_order.tcl) flow/libraries.tcl $(CONSTRAINTS)
 GROUTE_INPUTS = $(LSE_BUILD)/3_cts.odb flow/groute.tcl flow/libraries.tcl $(CONSTRAINTS)
 ROUTE_INPUTS = $(LSE_BUILD)/4_groute.odb flow/route.tcl flow/libraries.tcl $(CONSTRAINTS)
 FINAL_INPUTS = $(LSE_BUILD)/4_route.odb flow/final.tcl flow/stream.py flow/final_picture.py \
@@ -28,6 +28,8 @@ $(LSE_BUILD)/3_cts.odb: $(LSE_BUILD)/stamps/cts
 	@mkdir -p $(LSE_BUILD)/logs
 	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts.tcl > $(LSE_BUILD)/logs/cts.log 2>&1 \
 	  || { tail -20 $(LSE_BUILD)/logs/cts.log; exit 1; }
+	$(ROUTE_ENV) $(ROUTE_OPENROAD) flow/cts_shift.tcl > $(LSE_BUILD)/logs/cts_shift.log 2>&1 \
+	  || { tail -20 $(LSE_BUILD)/logs/cts_shift.log; exit 1; }
 
 $(LSE_BUILD)/4_groute.odb: $(LSE_BUILD)/stamps/groute
 	@mkdir -p $(LSE_BUILD)/logs
