@@ -118,6 +118,52 @@ Utilization counts standard cells, taps and macros over the core.
      - about 430 after iteration 40, stopped at fill
      - 58,021 cells placed, 53%, 20,376 um2 and 54% after the tree
 
+   * - R3
+     - 5db69ee
+     - final layout and full sign-off, on the R2 tree
+     - -69.9 at global route, -32.8 after repair there, -25.0 extracted
+     - -13,347, -958, -278.9
+     - +1.38 at global route, -1.24 extracted
+     - 0
+     - 103 after iteration 40, 100 on the double-width trunk
+     - 20,428 um2, 55%, 506,642 fillers
+   * - B1
+     - (trial)
+     - clock tree on the R2 placement, forwarding skew
+     - -30.4
+     - -1,543
+     - 1,798 hold buffers
+     -
+     -
+     -
+   * - B3
+     - (trial)
+     - clock tree, forwarding lead 50 ps
+     - -26.3
+     - -1,761
+     - 1,812 hold buffers
+     -
+     -
+     -
+   * - B4
+     - 5db69ee
+     - clock tree with skew scheduling, global route
+     - -16.6 after the tree, -10.2 at global route
+     - -718, -296
+     - +1.44, 1,838 hold buffers
+     - 0
+     -
+     - 54%
+   * - B5
+     - e725ab1
+     - clock tree with the M3 clock estimate, global route
+     - -31.4 after the tree, -22.1 at global route
+     - -2,711, -1,384
+     - +3.0, 2,400 hold buffers, 81 shift hold buffers
+     - 0
+     -
+     - 55%
+
 Records of the runs that decided something:
 
 - P2, hold repair ahead of the clock tree
@@ -126,3 +172,5 @@ Records of the runs that decided something:
 - P6, lane multiplier path
 - C2 and C3, clock balance and scan order
 - R1 and R2, routed runs
+- R3, first routed layout and first full sign-off run, with the clock trials
+  B1 to B5
