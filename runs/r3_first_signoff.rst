@@ -1,5 +1,5 @@
 R3: first routed layout and first full sign-off run
-==================================================
+===================================================
 
 R3 took the R2 tree database (commit 6f4bf39's placement and tree) through
 the route stage of commit 5db69ee: global routing with the tree on M2 to M7,
