@@ -33,7 +33,7 @@ help:
 include $(wildcard tb/bench.mk flow/synth.mk flow/phys.mk flow/route.mk flow/checks.mk flow/views.mk)
 
 # Documents
-DOCS := $(wildcard doc/*.rst)
+DOCS := $(wildcard doc/*.rst runs/*.rst)
 
 .PHONY: docs
 docs:

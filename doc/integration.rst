@@ -130,7 +130,8 @@ scan               ``scan_en``, ``scan_in``,            both          inputs hel
 =================  ===================================  ============  ==================  ======
 
 In ``shift`` every port has 4.0 ns in and out on its own clock, and
-``scan_en`` is timed against both clocks. Every input is timed with a
+``scan_en`` is timed against both clocks, each budget at that clock's
+registers only, since the two clocks are asynchronous. Every input is timed with a
 ``BUFx4_ASAP7_75t_L`` (LVT) driver. The top must drive each pin at least as
 strongly and load no output with more than the figure above. The
 reset pins are not timed against a clock.
