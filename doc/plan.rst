@@ -33,7 +33,8 @@ Throughput          one record every 16 cycles within a tile
 Drain latency       first east beat presented in cycle 9 at the latest
 Outline             rectangle twice as wide as tall, 54% utilization, fixed at
                     RTL freeze
-Metal               signals on M1 to M7, power on M8 and M9
+Metal               signals on M1 to M7, power straps on M5 to M9 with the
+                    supply pins on M9
 Static IR drop      3% per rail, with 3 mW for each active SRAM
 Threshold voltage   SLVT at most 32% of cells, LVT unrestricted
 ==================  ==========================================================
@@ -602,8 +603,12 @@ Clocking
 --------
 
 ``core_clk`` enters on the north edge near the middle. The tree runs a spine
-along the north band on M6 with branches down each channel and into the west
-band on M5, with a double-width, double-space rule on the trunk. The SRAM clock
+along the north band with branches down each channel and into the west band,
+routed on M2 to M7 with a double-space rule on the trunk. The trunk keeps the
+layer's own width: a double-width rule left 100 rectangle-only markers where
+wide wires met default vias and pins (run R3). The tree is built with its
+wires estimated as M3, on which its leaves land; with an M5 estimate the
+routed leaves reached 156 ps of slew (run R3). The SRAM clock
 pins hang on an early branch, planned at about 60 ps ahead of the lane
 registers at SS and about 35 ps at FF, with each macro on its own leaf buffer
 in the strip at the top of its channel. The first clock tree (run C1) put them
@@ -616,8 +621,23 @@ against 58 ps of hold and uncertainty, on 1,024 ``wd_in`` and 80 control pins.
 Eight 25 fF clock pins on one buffer would reach about 200 ps of slew at SS,
 hence one leaf buffer per macro.
 
-The ingress, egress and tile control port registers are balanced within 30 ps
-of the tree's mean arrival. The SDC limits clock-path slew to 60 ps, and the
+Each clock gate and each unit's free registers head a group. Groups are
+first padded to the latest group's mean arrival (``flow/clock_balance.tcl``).
+Then the tree stage sets useful skew: the forwarding gate of each lane sits
+50 ps after the lane's latest launching group (read, product and select
+registers), and each group whose inputs fail setup at SS is delayed by half
+the gap between its input and output slack, in whole pad buffers, for up to
+three rounds. Groups with port registers or registers at the SRAM pins stay
+where the port skew and the SRAM lead were set. A path between two groups
+shares only the top of a tree of about 450 ps, so the 5% derates on the
+rest cost it about 40 ps, which the scheduling gives back where the other
+end has slack (trials B1 to B5).
+
+The ingress, egress and tile control port registers are planned within 30 ps
+of the tree's mean arrival, and each one more than 20 ps ahead of it gets pad
+buffers of its own. Late ones cannot be moved earlier by padding: in trial B5
+the deepest port groups stood 39.6 ps after the mean at SS, inside the
+sign-off's bar of 5% of the period (44.4 ps) and outside the plan's 30 ps. The SDC limits clock-path slew to 60 ps, and the
 tree is built to meet it at SS, where a buffer's slew is about 1.5 times that
 at the typical corner. A project script reads the slew at every pin of the
 tree, including gates and buffers, at each corner and mode on the final
@@ -628,10 +648,12 @@ Power
 -----
 
 The grid has M1 and M2 rails on every row, M5 and M6 straps as in the kit's
-grid (5.4 um pitch), and wide M8 and M9 straps for distribution, with stacked
-vias through M7 only at strap crossings. The supply pins are the M9 straps.
-Each macro's M4 supply pins are strapped on M5 over the macro and joined to
-the grid above. Signals use M1 to M7 only.
+grid (5.4 um pitch), 0.544 um M7 straps at 10.8 um, and wide M8 and M9 straps
+for distribution. Vias join only adjacent strap layers: a stack from M5
+straight to M8 leaves an M6 landing as tall as the 1.6 um M8 strap, which the
+deck's 640 nm maximum M6 width forbids (run R3). The supply pins are the M9
+straps. Each macro's M4 supply pins are strapped on M5 over the macro and
+joined to the M6 straps above. Signals use M1 to M7 only.
 
 Static drop is held to 3% of the supply on each rail, about 19 mV at 0.63 V,
 with 3 mW for each SRAM. The eight macros draw about 38 mA together along
