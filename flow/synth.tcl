@@ -55,16 +55,6 @@ if {$by_unit} {
   yosys proc
   yosys flatten
 
-  # Register arrays
-  # The stage arrays of u_select (sort_q, half_q) would be read as memories,
-  # and the memory pass drops their constant bit lanes and numbers the rest
-  # anew, so that sort_q[1][57] of the netlist held another bit of the RTL's
-  # sort_q[1]. The sign-off's comparison with the RTL then found 369 of their
-  # registers different (run R3). Mapped to flops here, every register keeps
-  # the RTL's bit number, and constant bits are removed one flop at a time.
-  memory -nomap
-  memory_map
-
   # Lane control copies
   # Every lane keeps its own operand selects, phase and shift so that no
   # control net fans out to all sixteen lanes. The copies share their D, so
