@@ -38,8 +38,9 @@ set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 # says nothing about the phase of a scan_en edge at a core_clk register, nor
 # the core_clk budget at an apb_clk register (run R3 read 483 hold misses of
 # up to 317 ps from the apb_clk budget at core_clk registers).
-set_false_path -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
+# Only hold is waived: setup stays bounded by the 10 ns period of both clocks.
+set_false_path -hold -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks apb_clk]
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
