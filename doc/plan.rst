@@ -31,8 +31,8 @@ APB clock           ``apb_pclk`` (SDC ``apb_clk``), 10 ns, asynchronous to
 Modes               ``func``, and ``shift`` with both clocks at 10 ns
 Throughput          one record every 16 cycles within a tile
 Drain latency       first east beat presented in cycle 9 at the latest
-Outline             rectangle twice as wide as tall, 54% utilization, fixed at
-                    RTL freeze
+Outline             rectangle twice as wide as tall, 54% utilization: die
+                    284.04 x 142.02 um, fixed at RTL freeze
 Metal               signals on M1 to M7, power straps on M5 to M9 with the
                     supply pins on M9
 Static IR drop      3% per rail, with 3 mW for each active SRAM
@@ -777,7 +777,18 @@ carries its reason in the constraint file, as in the table above.
 RTL freeze
 ----------
 
-At RTL freeze the outline is fixed from the routed area, so that the
-signed-off layout sits at 54% utilization, and it then joins the
-specification's limits. The outline above is set from the placed runs P2, P4
-and P5 and is not frozen yet. ``LANES`` stays at 16.
+The RTL is frozen at commit 305c670, the last change to ``rtl/``. The full
+sign-off runs R3 and R5 found no miss whose cause lies in the RTL: their
+failures came from the flow (the chain re-stitch, the clock wire estimate,
+the power via stacks, the trunk rule, the array mapping in synthesis) and
+from constraints and crossings that were not yet listed, and the bench,
+coverage (100% of lines and branches) and mutants (30 of 30, 20 of 20) pass.
+From here an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. ``LANES`` stays at 16.
+
+The outline is fixed from run R5's placed and repaired area: cells, taps and
+macros cover 20,489 um2, which is 54% of a 275.40 x 137.70 um core (510
+rows). With the 4.32 um and 2.16 um die margins the die is 284.04 x 142.02
+um, 40,339 um2, twice as wide as it is tall. It is set in the flow for the
+next run and is meant to join the specification's limits as a goal on the
+die area.

@@ -5,6 +5,8 @@ THREADS ?= 4
 BUILD ?= build/lse
 
 # Floorplan
-# The core is twice as wide as it is tall. Its height is set from the
-# placed and repaired area of the trial run.
-CORE_HEIGHT ?= 137
+# The core is twice as wide as it is tall. The outline is frozen at RTL
+# freeze from run R5: its cells, taps and macros (20,489 um2) stand at 54% of
+# a 275.40 x 137.70 um core (510 rows), in a 284.04 x 142.02 um die. R5 ran
+# on 137 (507 rows, 54.7%).
+CORE_HEIGHT ?= 137.7

@@ -164,6 +164,25 @@ Utilization counts standard cells, taps and macros over the core.
      -
      - 55%
 
+   * - R4
+     - b8e719a
+     - placement, arrays mapped to flops in synthesis, stopped
+     - -121.8
+     - -3,094
+     - +5.2
+     - 
+     -
+     -
+   * - R5
+     - c720a69
+     - make signoff from a clean clone, to GDS and the full sign-off run
+     - -21.2 at global route, -12.7 extracted, -10.2 at sign-off
+     - -1,047, -129.6, -40
+     - +1.0 at FF; shift -33.2 at SS
+     - 0
+     - 0 after the seventh pass
+     - 64,921 cells, 20,489 um2, 54.7%
+
 Records of the runs that decided something:
 
 - P2, hold repair ahead of the clock tree
@@ -174,3 +193,4 @@ Records of the runs that decided something:
 - R1 and R2, routed runs
 - R3, first routed layout and first full sign-off run, with the clock trials
   B1 to B5
+- R4 and R5, the first full make signoff

@@ -8,66 +8,94 @@ feature for 32 channels in eight SRAMs. At each tile end it drains the tile as
 INT8 beats. It is hardened as one flat ASAP7 macro, top module `lse`, for
 1.125 GHz (888 ps) at SS, 0.63 V, 100 C.
 
-![Placed layout of run P6](runs/place.png)
+![Routed layout of run R5](runs/route.png)
 
-The picture is run P6 after placement: the front end in the west band, the
-eight SRAMs in four facing pairs along the south edge, the sixteen lane slices
-(red) in the channels between them, and the control and drain in the north
-band.
+The picture is run R5 after routing and fill, metals M2 to M7: the front end
+in the west band, the eight SRAMs (empty outlines, crossed by the power
+straps) in four facing pairs along the south edge, the sixteen lane slices in
+the channels between them, and the control and drain in the north band.
+`runs/place.png` shows the same run after placement, with the slices in red.
 
-**The design is not signed off.** The RTL, testbench, constraints and the flow
-through placement are in place and the placed design meets timing at SS. The
-clock tree and global routing run clean, but detailed routing of runs R1 and
-R2 ended with about 430 rectangle-only markers, nearly all on clock nets held
-to M5 and M6, and both runs stopped at filler insertion. The route stage is
-fixed for both causes but not yet rerun, so no routed layout exists and the
-full sign-off run has not been made.
+**The design is not signed off.** Run R5 rebuilt the block from a clean
+checkout with `make signoff` to GDS and ran every sign-off check in `func`
+and `shift` at SS, TT and FF, and the project's own checks. The verdict is
+SIGNOFF FAIL: 24 checks pass (among them equivalence, LVS, DRC, routing,
+crossings, gate-level simulation, power and static drop); setup misses by
+10.2 ps, shift-mode hold from one scan input by 33 ps, clock-pin slew on the
+lanes' free-register leaves reaches 149 ps against 60, nine pins are a few
+ps over the library's slew limit, the comparison with the RTL fails on
+renumbered `u_select` registers, and no figures are recorded yet. Each miss
+stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 | --- | --- | --- | --- |
-| Core clock | 888 ps at SS with OCV | +0.07 ps after placement, -31.1 ps after the clock tree and repair | R2 |
-| Hold at FF | met | +5.0 ps after placement, +0.8 ps after the tree (1,804 hold buffers) | R2 |
+| Core clock | 888 ps at SS with OCV | -10.2 ps (11 endpoints, TNS -40 ps); +101.9 ps at TT, +140.6 ps at FF | R5 |
+| Hold | met at every corner | func +1.0 ps at FF; shift -33.2 ps at SS from `scan_in[3]` (3 endpoints at most) | R5 |
 | Throughput | 16 cycles per pixel | 16.00 | bench `test=workload` |
 | Drain latency | at most 9 cycles | 8 | bench `test=workload` |
-| Cells | about 48,000 placed | 58,021 after placement repair | R2 |
-| Utilization | 54% signed off | 53% after placement, 54% after the tree | R2 |
-| Outline | 2:1 rectangle | core 274 x 137 um, die 282.4 x 141.2 um | R2 |
-| SLVT share | at most 32% of cells | 10.4% after placement | R2 |
-| Static drop | 3% per rail (18.9 mV) | VDD 9.3 mV, VSS 11.4 mV at placement | P6 |
-| SRAM clock lead | about 60 ps at SS | 51.5 to 63.4 ps at SS, 29.6 to 36.4 ps at FF | R2 |
-| Port register skew | 30 ps from the mean | 16.1 ps at SS, 31.9 ps at FF | R2 |
-| Clock slew | 60 ps at SS | not measured on a routed layout | |
-| Detailed routing | no marker | 431 rectangle-only markers after 40 iterations, 419 on clock nets | R1 |
-| Sign-off | SIGNOFF PASS | not passed | |
+| Cells | about 48,000 placed | 64,921 placed (56,201 after synthesis) | R5 |
+| Utilization | 54% signed off | 54.7% | R5 |
+| Outline | 2:1 rectangle | core 273.78 x 136.89 um, die 282.42 x 141.21 um (39,881 um2); frozen outline below | R5 |
+| SLVT share | at most 32% of cells | 13.9% | R5 |
+| Static drop | 3% per rail | 0.93% (6.5 mV) at 73.9 mW | R5 |
+| SRAM clock lead | about 60 ps at SS | 52.8 to 67.8 ps at SS, 26.3 to 40.3 ps at FF (after the tree) | R5 |
+| Port register skew | 30 ps from the mean (sign-off: 44.4 ps) | 31.2 ps at SS, 22.5 ps at TT, 28.4 ps at FF | R5 |
+| Clock slew | 60 ps | 149.4 ps at TT, 152.7 ps at SS on 145 register clock pins | R5 |
+| Detailed routing | no marker | 0 after the seventh pass; the deck finds no judged marker | R5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 24 checks passed | R5 |
 
-Figures come from commit 6f4bf39 (run R2) and the bench at the same commit.
-The SRAM figures rest on the kit's typical-only macro view with a 10% derate
-and are estimates.
+Figures come from run R5, a clean clone at commit c720a69 built with
+`make signoff THREADS=12`, and the bench at the same commit. The SRAM figures
+rest on the kit's typical-only macro view with a 10% derate and are
+estimates.
 
 ## Status
 
 Closed: the specification and interface, the reference model, the full-size
 RTL (LANES = 16), the testbench (twelve runs, 100% line and branch coverage,
-30 of 30 and 20 of 20 drawn mutants caught), constraints for `func` and
-`shift`, synthesis with scan flops, the floorplan, power grid, slice placement
-and placement stages, the clock tree with gate balancing and scan chains
-stitched by clock leaf, and the project's own checks for reset from an unknown
-state, scan shift, slice acceptance, clock slew, utilization, SLVT share and
-the floorplan targets. CI runs the sign-off function checks, the flow through
-placement and the early sign-off run.
+30 of 30 and 20 of 20 drawn mutants caught, in CI), constraints for `func`
+and `shift`, synthesis with scan flops, floorplan, power grid, slice
+placement, the clock tree with gate balancing, useful skew by group, SRAM
+leaves and scan chains stitched by clock leaf, shift-mode hold repair,
+global routing with repair, detailed routing, fill and GDS, and the first
+full sign-off run. The project's own checks pass on R5: reset from an
+unknown state (RTL and netlist), scan shift through all nine chains,
+utilization, SLVT share, outline aspect, slice acceptance (4,400 of 4,400
+registers) and the floorplan targets.
 
-Open:
+**RTL freeze** is declared at commit 305c670, the last change to `rtl/`.
+The sign-off runs R3 and R5 found no miss whose cause lies in the RTL. From
+here an RTL change needs a reason from a report, a review or a failing test.
 
-- Detailed routing with the tree on M2 to M7 and the filler fix has not been
-  run. Runs R1 and R2 left rectangle-only markers on clock nets and stopped at
-  filler insertion.
-- Setup after the clock tree (-31 ps) and the FF port skew (31.9 ps) still miss.
-- One clock leaf net of the tree builder is over the 60 ps slew limit.
-- No full sign-off run on a routed layout. The project's own checks that wait
-  for one stand in `signoff/pending`.
-- RTL freeze is not declared and the outline is not frozen.
+**Frozen outline.** For 54% utilization at R5's placed and repaired area
+(20,489 um2 of cells, taps and macros): core 275.40 x 137.70 um (510 rows),
+die 284.04 x 142.02 um, die area 40,339 um2. `flow/config.mk` sets it for
+the next run (`CORE_HEIGHT = 137.7`); R5 ran on the earlier 273.78 x 136.89
+um core.
+
+Open (each in `signoff/pending` or listed here):
+
+- Setup -10.2 ps at SS after routing, and shift hold from `scan_in[3]`
+  -33.2 ps: there is no repair stage after detailed routing yet (an ECO on
+  the routed database).
+- Clock-pin slew of 149 ps on the lanes' free-register leaf nets, the same
+  at every corner; the cause is not found. `flow/clock_slew.tcl` reads 213
+  tree pins over 60 ps at SS.
+- Nine pins 2 to 13 ps over the library's 320 ps slew after routing.
+- The comparison with the RTL: synthesis renumbers the bits of
+  `u_select`'s stage arrays; mapping them to flops first fixed the names but
+  made the lane adder a ripple chain, so it was reverted (runs R4 and R5).
+- `runs/signoff.csv` is not recorded yet.
+- Port register skew 31.2 ps at SS against the plan's 30 ps (inside the
+  sign-off's 44.4 ps).
+- Weaknesses: PIXELS saturation and TILES wrap are not reached by the bench;
+  the registers run spends 4 to 5 s on the overflow check; `scan_out` is
+  unknown in `func` on the stitched netlist (the interface gives it no
+  meaning); capture-mode scan is not simulated; on the memory-mapped netlist
+  of run R4 the floorplan check traced only eight of nine chains at
+  placement, which was not looked into after that netlist was dropped.
 
 ## Layout of the repository
 
@@ -96,7 +124,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the test command: model tests, documents, sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement, the early sign-off run and the floorplan check |
 | `make bench` | every bench run in Verilator |
 | `make place` | synthesis, floorplan and placement into `build/lse/` |
-| `make gds` | clock tree, routing and GDS |
+| `make gds` | clock tree, shift hold repair, global and detailed routing, fill and GDS |
 | `make signoff` | the full rebuild, the sign-off run and the project's own checks |
 
 The block is flat, so the sign-off command's flat timing is the sign-off
