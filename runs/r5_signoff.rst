@@ -102,12 +102,14 @@ databases::
 Reading of the misses
 ~~~~~~~~~~~~~~~~~~~~~
 
-- Clock slew: every pin over the limit is a register of a lane's free
-  group (operand selects, shift copies, ``fresh_q``). One such leaf net,
-  ``clknet_1_1_0_clock_free11192``, has 11 sinks in a 12.7 x 16.7 um box on
-  a BUFx12 with 33.7 um of wire, 20 fF, and 4.8 kOhm summed over its 70
-  resistor segments in the SPEF, and reads 149 ps at every corner. A slew
-  that does not follow the corner sits in the wiring; where was not found.
+- Clock slew: every pin over the limit is a register of a lane's or the
+  drain's free group (``factor_q``, shift copies, operand selects,
+  ``bev_tdata_q``), or a pad buffer above such a group. One leaf net,
+  ``clknet_1_1_0_clock_free11192``, has 11 sinks on a BUFx12 at (203, 89)
+  um with sinks out to (254, 38) um and 20 fF of wire; the slew is 20 ps at
+  the buffer and 153 ps at the far sink, 50 ps later. The free registers of
+  a lane are scattered over its slice, and the builder gave them one wide
+  leaf cluster. Smaller clusters for these groups are the next change.
 - Setup: the last 11 endpoints are lane adder and drain paths, 10 ps at
   most; global route read -21.2 ps and routing gave 8.5 ps back. A scripted
   repair on the routed database is the next stage to write.

@@ -80,9 +80,10 @@ Open (each in `signoff/pending` or listed here):
 - Setup -10.2 ps at SS after routing, and shift hold from `scan_in[3]`
   -33.2 ps: there is no repair stage after detailed routing yet (an ECO on
   the routed database).
-- Clock-pin slew of 149 ps on the lanes' free-register leaf nets, the same
-  at every corner; the cause is not found. `flow/clock_slew.tcl` reads 213
-  tree pins over 60 ps at SS.
+- Clock-pin slew of 149 ps at TT on the leaf nets of the lanes' and the
+  drain's free registers, which the tree builder clustered over up to about
+  50 x 50 um with one buffer; `flow/clock_slew.tcl` reads 213 tree pins over
+  60 ps at SS. Smaller leaf clusters for these groups are the next change.
 - Nine pins 2 to 13 ps over the library's 320 ps slew after routing.
 - The comparison with the RTL: synthesis renumbers the bits of
   `u_select`'s stage arrays; mapping them to flops first fixed the names but
