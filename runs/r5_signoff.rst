@@ -109,7 +109,12 @@ Reading of the misses
   um with sinks out to (254, 38) um and 20 fF of wire; the slew is 20 ps at
   the buffer and 153 ps at the far sink, 50 ps later. The free registers of
   a lane are scattered over its slice, and the builder gave them one wide
-  leaf cluster. Smaller clusters for these groups are the next change.
+  leaf cluster. 33 leaf nets of the R5 tree span over 60 um of
+  half-perimeter, up to 190 um. The global-route estimate showed no clock
+  pin over 60 ps, so the miss is only seen after extraction. A trial tree on
+  the R5 placement with ``-sink_clustering_max_diameter 25`` left these
+  leaves unchanged (35 over 60 um, the same 190 um net), so the free groups'
+  leaf buffers have to be placed by the tree script itself.
 - Setup: the last 11 endpoints are lane adder and drain paths, 10 ps at
   most; global route read -21.2 ps and routing gave 8.5 ps back. A scripted
   repair on the routed database is the next stage to write.

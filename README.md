@@ -83,7 +83,11 @@ Open (each in `signoff/pending` or listed here):
 - Clock-pin slew of 149 ps at TT on the leaf nets of the lanes' and the
   drain's free registers, which the tree builder clustered over up to about
   50 x 50 um with one buffer; `flow/clock_slew.tcl` reads 213 tree pins over
-  60 ps at SS. Smaller leaf clusters for these groups are the next change.
+  60 ps at SS. The global-route estimate showed no clock pin over 60 ps, so
+  this miss is only seen after extraction. A trial tree on the R5 placement
+  with a 25 um sink cluster diameter left these leaves as they were (up to
+  190 um of half-perimeter), so their leaf buffers have to be placed by the
+  tree script itself.
 - Nine pins 2 to 13 ps over the library's 320 ps slew after routing.
 - The comparison with the RTL: synthesis renumbers the bits of
   `u_select`'s stage arrays; mapping them to flops first fixed the names but
