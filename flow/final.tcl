@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/libraries.tcl
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_vt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_thread_count $::env(THREADS)
