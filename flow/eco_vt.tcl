@@ -18,8 +18,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
-set input $build_dir/5_eco.odb
-set output $build_dir/5_vt.odb
+set input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "$build_dir/5_eco.odb"}]
+set output [expr {[info exists ::env(VT_DATABASE)] ? $::env(VT_DATABASE) : "$build_dir/5_vt.odb"}]
 source $flow_dir/libraries.tcl
 source $flow_dir/eco_lib.tcl
 source $flow_dir/eco_vt_lib.tcl
@@ -40,11 +40,13 @@ eco::report "vt func before"
 # tenth of a ps. Hold keeps the floor that the ECO stage repaired to, or
 # the figure before the swap where that is lower.
 set setup_margin 5.0
+# VT_HOLD_FLOOR sets the floor outright, to see the guard act on a copy.
 set hold_floor [expr {min(4.0, [eco::ps [sta::worst_slack_cmd min]])}]
+if {[info exists ::env(VT_HOLD_FLOOR)]} { set hold_floor $::env(VT_HOLD_FLOOR) }
 puts [format "vt margins: setup %.1f ps, hold floor %.2f ps" $setup_margin $hold_floor]
 
 set swaps [vt::swap_setup $setup_margin $hold_floor 10]
-vt::write_swaps $swaps $build_dir/5_vt_swaps.txt
+vt::write_swaps $swaps [file rootname $output]_swaps.txt
 eco::report "vt func after swap"
 report_check_types -max_slew -max_capacitance -violators
 write_db $output

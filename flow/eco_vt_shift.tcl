@@ -9,7 +9,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
-set database $build_dir/5_vt.odb
+set database [expr {[info exists ::env(VT_DATABASE)] ? $::env(VT_DATABASE) : "$build_dir/5_vt.odb"}]
 source $flow_dir/libraries.tcl
 source $flow_dir/eco_lib.tcl
 source $flow_dir/eco_vt_lib.tcl
@@ -26,13 +26,14 @@ eco::report "vt shift after swap"
 # func repair (its shift repair used 5). A hold path under the floor that
 # no swapped register starts or ends is as the ECO stage left it, and the
 # stage's checks report it.
-set swaps [vt::read_swaps $build_dir/5_vt_swaps.txt]
+set swaps [vt::read_swaps [file rootname $database]_swaps.txt]
 set swapped [dict create]
 foreach swap $swaps {
   lassign $swap name old new
   dict set swapped $name $old
 }
-set hold_floor 4.0
+# VT_HOLD_FLOOR raises it, to see the guard act on a copy.
+set hold_floor [expr {[info exists ::env(VT_HOLD_FLOOR)] ? $::env(VT_HOLD_FLOOR) : 4.0}]
 set undone {}
 set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $hold_floor]
@@ -54,7 +55,7 @@ if {[llength $undone]} {
     if {[lindex $swap 0] in $undone} continue
     set swap
   }]
-  vt::write_swaps $kept $build_dir/5_vt_swaps.txt
+  vt::write_swaps $kept [file rootname $database]_swaps.txt
   eco::report "vt shift after undo"
   write_db $database
   eco::extract $database [file rootname $database].spef
