@@ -1,0 +1,16 @@
+name,figure,value
+lse,bench_cycles_per_pixel,16
+lse,bench_drain_latency_cycles,8
+lse,cell_area_um2,8848.46
+lse,core_area_um2,37922.6
+lse,die_area_um2,40339.4
+lse,excepted_endpoints,9959
+lse,exceptions,9
+lse,hold_slack_ns,0.005211
+lse,max_delays_ns,0.888
+lse,period_ns,0.888
+lse,power_mw,73.2433
+lse,setup_slack_ns,0.007403
+lse,synth_cells,56340
+lse,timed_endpoints,51076
+lse,wire_length_um,476289
