@@ -714,7 +714,24 @@ corner and mode is timed again in a session that loads that corner alone
 result, unchanged. On R5's routed database the stage took setup at SS from
 -10.2 to -7.2 ps and shift hold from -33.2 to +8.8 ps, and left no pin over
 the library's slew; the repair itself reached +4.1 ps and the full reroute
-took 11 ps of it.
+took 11 ps of it. On R7's it reached +6.5 ps and the reroute took 15 ps,
+leaving -8.75 ps on 11 endpoints.
+
+A last stage after the ECO therefore changes no wire
+(``flow/eco_vt.tcl``, ``flow/eco_vt_shift.tcl``). The kit's LVT, RVT and
+SLVT versions of a cell have the same outline, pins and routing
+obstructions and differ only in implant layers, so each cell on a path
+with less than 5 ps of setup slack at SS takes its SLVT twin. The twin's
+footprint is compared in the database before the swap; clock tree cells
+and clock gates are left alone, so no clock arrival moves. The margin is
+small because nothing is routed afterwards: the session reads the same
+slack as the sign-off. A swap that takes worst hold under 4 ps in func
+(FF and SS loaded) is undone, and a shift session returns any swapped scan
+register that starts or ends a shift hold path under 4 ps. The database
+is extracted again and its SPEF must equal the ECO stage's apart from the
+masters named. On R7's database (run R7V) 57 cells were swapped, 20 of them
+scan registers, whose setup at SS falls from 37 to 21 ps with the SLVT
+flavour, and setup went from -8.75 to +7.40 ps with hold unchanged.
 
 Power
 -----
@@ -802,9 +819,12 @@ Port                                    Outside   Inside
                                                   period
 ======================================  ========  ==============================
 
-Flops and clock buffers are LVT. SLVT goes only where repair needs it and
-stays at most 32% of cells, counted on the routed netlist. After placement
-repair in run P6 it is 10.4% (6,017 cells).
+Flops are LVT, except the scan registers that the threshold swap after the
+ECO gives SLVT (20 in run R7V); clock buffers are SLVT (Clocking). SLVT goes
+only where repair or the swap needs it and stays at most 32% of cells,
+counted on the routed netlist. After placement repair in run P6 it was
+10.4% (6,017 cells); on the routed layout of run R7 15.6% (9,847 of
+63,028).
 
 Scan
 ----

@@ -59,3 +59,16 @@ TARGETS_ODB ?= $(LSE_BUILD)/6_final.odb
 TARGETS_BAND ?= 2
 check-targets:
 	openroad -python -no_splash -exit flow/check_targets.py $(TARGETS_ODB) --band $(TARGETS_BAND)
+
+# Slack of the scan_en budget at each clock's registers, SS and FF, on the
+# hand-off views as the top reads them (the integration notes' table)
+.PHONY: report-scan-en
+report-scan-en: $(VIEWS)
+	@mkdir -p $(LSE_BUILD)/logs
+	@status=0; \
+	for corner in ss ff; do \
+	  VIEWS_DIR=$(VIEWS_DIR) CORNER=$$corner openroad -threads 2 -no_splash -exit flow/scan_en_slack.tcl \
+	    > $(LSE_BUILD)/logs/scan_en_$$corner.log 2>&1 || status=1; \
+	  grep "^scan_en" $(LSE_BUILD)/logs/scan_en_$$corner.log || tail -5 $(LSE_BUILD)/logs/scan_en_$$corner.log; \
+	done; \
+	exit $$status

@@ -240,6 +240,16 @@ Utilization counts standard cells, taps and macros over the core.
      - 0
      - 0 after the eighth pass and after the ECO's reroute
      - 63,028 cells, 20,229 um2, 53.3%
+   * - R7V
+     - a5a153c on R7's clone
+     - threshold swap stage on R7's ECO database, final, sign-off with
+       ``--record``
+     - -8.75 before, +7.40 after 57 SLVT swaps (no wire moved)
+     - -28.3, 0
+     - +5.2 at FF; shift +5.2 at FF, +8.2 at SS (unchanged)
+     - 0
+     - 0 (wires unchanged)
+     - 63,028 cells, 53.3%
 
 Records of the runs that decided something:
 
@@ -256,4 +266,5 @@ Records of the runs that decided something:
 - N1 to N3, register names in u_select and the mapping of the lane adder
 - R5E, post-route ECO on the R5 routed database
 - R6, clock tree built by location, with the tree trials T1 to T9
-- R7, the closing run
+- R7, the closing run of the repairs
+- R7V, the threshold swap on R7's routed database
