@@ -11,11 +11,11 @@ pair. What the block does at its ports is specified in the Gableroof-LSE
 interface and how it does it in the Gableroof-LSE specification. These notes
 give what the chip around the four instances has to provide.
 
-The block is not signed off: the closing run R7 misses setup at SS by 8.7 ps
-on 11 endpoints inside the block, and meets every port budget, hold and
-clock figure below. Figures come from run R7, the final database
-(``6_final.odb``) of ``make signoff`` at commit 1150911, its sign-off run and
-the views that ``make views`` wrote from it, unless a figure names run R5.
+The block is signed off: the closing run R8, one ``make signoff`` from a
+clean clone at commit fcbdae5, gives SIGNOFF PASS and meets every port
+budget, hold and clock figure below. Figures come from run R8, its final
+database (``6_final.odb``), its sign-off run and the views that ``make
+views`` wrote from it, unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -29,7 +29,7 @@ edge, which has no pins.
 Every signal pin is a shape on the die edge, 24 x 84 nm on M4 and M5 and
 32 x 69 nm on M6 and M7. On the west and east edges the bits run in
 descending order from south to north. The positions below are pin centres in
-run R7.
+run R8.
 
 ===========  ==============================================  =====  ========================
 Edge         Pins                                            Layer  Position (um)
@@ -78,7 +78,7 @@ Net      Straps  First and last centre   Pitch
 There is no supply pin on a lower layer, so the chip's grid must land on these
 straps on M9, for example with straps of its own at the same pitch.
 
-The sign-off's static drop analysis of run R7 fed each net at all of its M9
+The sign-off's static drop analysis of run R8 fed each net at all of its M9
 pin shapes and took the power of the workload bench run, 73.2 mW at TT and
 0.70 V, of which 49.4 mW is in the SRAMs. That is about 105 mA for each
 instance.
@@ -95,7 +95,7 @@ at the SoC the drops of the levels add. We therefore share the SoC's 3% as
 follows: 1.1% inside the block, counted from its M9 pins, and 1.9% (12.0 mV
 at 0.63 V) for the package, the SoC grid and the NPU grid up to the block's
 M9 pins. The first proposal gave the block 1.0%, which run R5 met (0.93%);
-run R7 reads 1.03% on VDD, so the block's share was raised to 1.1% and taken
+run R7 read 1.03% on VDD (R8 the same), so the block's share was raised to 1.1% and taken
 from the share above. The split is the block's proposal, and the chip team
 still has to agree it. The SRAM power rests
 on the kit's typical-only model, so both drops are estimates.
@@ -134,7 +134,7 @@ Clock            Figure               SS                  FF
 ``apb_clk``      insertion            61.6 to 63.4 ps     37.4 to 38.8 ps
 ===============  ===================  ==================  ==================
 
-The means are the sign-off's figures for run R7 (277.5 ps and 43.9 ps at TT).
+The means are the sign-off's figures for run R8 (277.5 ps and 43.9 ps at TT).
 The port registers of ``core_clk`` lie within 24.3 ps of the mean at SS,
 17.0 ps at TT and 13.8 ps at FF. The earliest ``core_clk`` pins are the SRAM
 clock pins, which the tree leads on purpose (the specification, section
@@ -214,7 +214,7 @@ Scan replaces every flop. The chains are stitched by location after the clock
 tree, and no chain crosses clocks.
 
 =======  ============  =============================  ================================
-Chain    Clock         Flops in run R7                Ports
+Chain    Clock         Flops in run R8                Ports
 =======  ============  =============================  ================================
 0 to 7   ``core_clk``  1,418, 980, 1,301, 1,105,      ``scan_in[i]`` to ``scan_out[i]``
                        1,190, 1,199, 1,199, 1,198
@@ -225,29 +225,29 @@ The nine chains hold all 9,628 flops. One load of the longest chain takes
 1,418 shift cycles, 14.2 us at 100 MHz. Each chain starts at a flop clocked
 no later than the tree's mean, which is why the lengths differ. The ASAP7
 scan flop has only a QN output, so a chain inverts where it holds an odd
-number of inversions between its ports: in run R7 chains 2, 3, 5 and 6
+number of inversions between its ports: in run R8 chains 2, 3, 5 and 6
 invert and the others do not.
 
 ``scan_en`` enables shift in all nine chains and is also the test enable of
 every clock gate, so all registers are clocked during shift. In ``shift`` it
 is timed against both clocks with 4.0 ns outside, and each budget holds at
 that clock's registers only, because the two clocks are asynchronous. The
-hand-off constraints of ``shift`` on the R5 netlist and parasitics left
-``scan_en`` this much slack (not measured again on R7, whose sign-off passes
-shift setup and hold at every corner):
+hand-off constraints of ``shift`` on the views of run R8 (``lse.v`` and
+``lse.spef``, one corner a session, ``make report-scan-en``) leave
+``scan_en`` this much slack at the registers of each clock:
 
 ==============  ==============  ===============  ==============
 Registers       Setup at SS     Hold at SS       Hold at FF
 ==============  ==============  ===============  ==============
-``core_clk``    3.85 ns         64.6 ps          20.9 ps
-``apb_clk``     5.32 ns         79.3 ps          32.4 ps
+``core_clk``    3.74 ns         71.0 ps          27.5 ps
+``apb_clk``     5.42 ns         49.5 ps          18.9 ps
 ==============  ==============  ===============  ==============
 
 In ``func`` the top must hold ``scan_en`` at 0, and the constraints also hold
 ``scan_in`` at 0. Each ``scan_out`` then follows the last flop of its chain
 and carries no meaning (the interface, section Ports).
 
-Shift-mode hold is met at every corner in run R7 (+8.2 ps at SS, +6.5 ps at
+Shift-mode hold is met at every corner in run R8 (+8.2 ps at SS, +6.5 ps at
 TT, +5.2 ps at FF), after the ECO stage's shift session added six hold
 buffers. Run R5 had missed it by 33.2 ps at SS from ``scan_in[3]``.
 
@@ -313,7 +313,7 @@ the mean at SS and 4.7 ps after it at FF. The sign-off picks a register for
 each corner and took ``u_select.sort_q[3][4]_reg/CLK`` at SS, which arrives
 within 0.1 ps of the other.
 
-The check's figures on run R7 are below. Flat and model slacks are taken at
+The check's figures on run R8 are below. Flat and model slacks are taken at
 each port and edge with port delays of 0 ps, so that they compare the arcs
 themselves. The tolerance is 2 ps, a quarter of the hold uncertainty.
 
@@ -328,7 +328,7 @@ inputs at 40 ps data and 45 ps clock transition     0.56 ps            0.30 ps
 clock to output at 45 ps clock transition           0.35 ps            0.22 ps
 clock to output at 32 fF                            1.30 ps            0.79 ps
 insertion against the flat clock latency            equal              equal
-``lse_func.sdc`` on ``lse.v`` and ``lse.spef``      setup -8.75 ps,    (not run)
+``lse_func.sdc`` on ``lse.v`` and ``lse.spef``      setup +7.40 ps,    (not run)
                                                     hold +15.73 ps
 ``lse_shift.sdc`` on ``lse.v`` and ``lse.spef``     setup +474.65 ps,  (not run)
                                                     hold +8.15 ps

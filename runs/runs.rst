@@ -250,6 +250,18 @@ Utilization counts standard cells, taps and macros over the core.
      - 0
      - 0 (wires unchanged)
      - 63,028 cells, 53.3%
+   * - R8
+     - fcbdae5
+     - one make signoff from a clean clone to GDS, views, the full sign-off
+       run and the own checks; then ``--release``
+     - -0.4 placed, -3.6 after the tree, -19.6 at global route, -14.1
+       extracted, -8.75 after the ECO, +7.40 after the threshold swap and at
+       sign-off
+     - 0 at sign-off
+     - +5.2 at FF; shift +5.2 at FF, +8.2 at SS
+     - 0
+     - 0 after the eighth pass and after the ECO's reroute
+     - 63,028 cells, 20,229 um2, 53.3%
 
 Records of the runs that decided something:
 
@@ -268,3 +280,4 @@ Records of the runs that decided something:
 - R6, clock tree built by location, with the tree trials T1 to T9
 - R7, the closing run of the repairs
 - R7V, the threshold swap on R7's routed database
+- R8, the closing run and release 1.0
