@@ -715,7 +715,11 @@ result, unchanged. On R5's routed database the stage took setup at SS from
 -10.2 to -7.2 ps and shift hold from -33.2 to +8.8 ps, and left no pin over
 the library's slew; the repair itself reached +4.1 ps and the full reroute
 took 11 ps of it. On R7's it reached +6.5 ps and the reroute took 15 ps,
-leaving -8.75 ps on 11 endpoints.
+leaving -8.75 ps on 11 endpoints. Run on a database that it has already
+routed (``ECO_INPUT`` set), the stage first clears every guide and signal
+wire and routes the block globally afresh, because the global router
+otherwise takes the detailed wires as routes and setup repair stops with
+RSZ-0074 (run R7V record).
 
 A last stage after the ECO therefore changes no wire
 (``flow/eco_vt.tcl``, ``flow/eco_vt_shift.tcl``). The kit's LVT, RVT and

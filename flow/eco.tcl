@@ -30,6 +30,24 @@ report_check_types -max_slew -max_capacitance -violators
 # mark the shift session's nets by moving their cells and back.
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Second pass
+# ECO_INPUT names a database other than 4_route.odb, one that this stage or
+# the threshold swap has already routed. There the global router took the
+# ECO's detailed wires as routes (0 um routed) and setup repair stopped
+# with RSZ-0074, a driver's route reaching 1 of its 5 pins (runs R7 and R7V
+# records). Such a database is therefore routed globally afresh, from no
+# guides and no signal wires; every signal wire is routed again below in
+# any case, and timing up to there uses the extracted SPEF read above.
+if {[info exists ::env(ECO_INPUT)]} {
+  set signal_nets [lmap net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+  foreach net $signal_nets { $net clearGuides }
+  puts "eco second pass: guides cleared, wires destroyed on [eco::destroy_wires $signal_nets] of [llength $signal_nets] signal nets"
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion_eco_fresh.rpt
+}
 global_route -start_incremental
 lassign [eco::changes $snapshot] new resized moved removed nets
 set marked {}

@@ -141,9 +141,9 @@ Second pass of the ECO stage
 ----------------------------
 
 The ECO stage was run a second time on R7V's ``5_vt.odb`` in a copy of the
-build (3 threads). Its shift session found nothing to repair (hold +5.21 ps,
-0 changes); the func session stopped in setup repair, which it starts for
-the eight endpoints under its 12 ps margin:
+build (``ECO_INPUT`` set, 3 to 12 threads). Its shift session found nothing
+to repair (hold +5.21 ps, 0 changes); the func session stopped in setup
+repair, which it starts for the eight endpoints under its 12 ps margin:
 
 .. code-block:: text
 
@@ -151,11 +151,34 @@ the eight endpoints under its 12 ps margin:
    'u_geometry.ray_q\[57\]_reg/QN' and net '_08059_' at grid (31635, 62985):
    found route to 1 pins, expected 5
 
-A copy of the func session that ran a full ``global_route`` before its
-incremental one stopped with the same error on the same net, so stale
-guides alone do not explain it. The ECO stage still cannot run twice; the
-slice check was shown to rerun unchanged after the ECO stage and then after
-the threshold swap, not after a second ECO pass.
+Copies of the func session then tried:
+
+- a full ``global_route`` before the incremental one: it routed 0 um and
+  setup repair stopped with the same error on the same net;
+- setup repair without buffering after the error: the same error, since
+  sizing also rebuilds the net's tree from its routes;
+- every signal net's guides cleared and wires destroyed, then a full
+  ``global_route`` (587,052 um): setup repair ran (RSZ-0075 warnings only,
+  as in the first pass), reached +11.65 ps with one buffer and five cells
+  resized, and the stage routed the block (0 violations, 1,235 s at 12
+  threads) and wrote its database.
+
+So the global router took the ECO's detailed wires as the nets' routes,
+and the resizer could not build a tree from them. ``flow/eco.tcl`` now
+takes the third way whenever ``ECO_INPUT`` names its input (commit after
+the release; the branch is not taken in ``make``, whose ECO reads
+``4_route.odb``). ``flow/slices.py --check`` on the second pass's database:
+
+.. code-block:: text
+
+   slices: 4400 of 4400 registers inside their slices, 0 outside
+
+The second pass's own timing after its reroute was -19.63 ps at SS (TNS
+-69.6 ps, 9 endpoints) with hold +1.65 ps: routing the block globally
+afresh and then in detail costs more than the first pass's reroute from the
+routed stage's guides. The threshold swap on that database
+(``VT_INPUT``) swapped 34 more cells and took setup to +5.10 ps, hold
+unchanged at +1.65 ps. That database went no further and is not signed off.
 
 What this run is not
 --------------------

@@ -103,13 +103,16 @@ Open (none of these stands against a sign-off check):
   350 ps: the ingress edge group, spread over 120 um of the west band, sets
   the padding target 29 ps above the next group. The worst tree pin at SS,
   59.1 ps, leaves 0.9 ps to the 60 ps limit.
-- The ECO stage cannot run twice on its own output: a second pass stops in
-  setup repair with RSZ-0074 (on R7's and on R7V's database, and also with
-  fresh global routes). The slice script was shown to rerun unchanged after
-  the ECO stage and after the threshold swap, not after a second ECO pass.
-  The ECO routes every signal wire again (about 25 minutes at 12 threads),
-  because a reroute of only the changed nets crashed the router while
-  writing its wires back.
+- A second pass of the ECO stage on its own output stopped in setup repair
+  with RSZ-0074 (on R7's and R7V's databases): the global router took the
+  ECO's detailed wires as routes. Since the release, `flow/eco.tcl` clears
+  guides and wires and routes globally afresh when `ECO_INPUT` names its
+  input; so run on R7V's database it completed, and the slice check passed
+  on the result (4,400 of 4,400), but its reroute left -19.6 ps at SS
+  (+5.1 ps after the threshold swap; not taken further). The ECO routes
+  every signal wire again (about 25 minutes at 12 threads), because a
+  reroute of only the changed nets crashed the router while writing its
+  wires back.
 - The lane adder is mapped as a ripple of MAJ cells in this netlist. ABC
   gets no delay target, so its area recovery decides the adder's structure
   (runs N1 to N3); a separate ABC run for the lanes would fix it for about
@@ -139,7 +142,10 @@ signoff/lse.toml --release` gave SIGNOFF PASS (release true in its
 report). **The block is signed off.**
 An earlier declaration named commit 1150911 (run R7, SIGNOFF FAIL, setup
 -8.7 ps); it is withdrawn. Commits after the release change documents, run
-records and report scripts, and keep the release buildable.
+records and report scripts, and add the ECO stage's second-pass branch,
+which `make` does not take (its ECO reads `4_route.odb`); they keep the
+release buildable. The second-pass branch changes the ECO stage's content
+stamp, so a build at a later commit runs the ECO stage again.
 
 ## Layout of the repository
 
