@@ -165,9 +165,13 @@ Copies of the func session then tried:
 
 So the global router took the ECO's detailed wires as the nets' routes,
 and the resizer could not build a tree from them. ``flow/eco.tcl`` now
-takes the third way whenever ``ECO_INPUT`` names its input (commit after
-the release; the branch is not taken in ``make``, whose ECO reads
-``4_route.odb``). ``flow/slices.py --check`` on the second pass's database:
+takes the third way whenever ``ECO_INPUT`` names its input (b19dc13,
+after the release; the branch is not taken in ``make``, whose ECO reads
+``4_route.odb``). The committed scripts were then run as the second pass on
+R8's ``5_vt.odb`` (``ECO_INPUT`` set, 12 threads: ``flow/eco_shift.tcl``,
+``flow/eco.tcl``, then ``flow/slices.py --check``) and gave the same
+figures as the copy: setup +11.65 ps after repair, one buffer and five
+cells resized, 0 violations after 1,213 s, and on its database:
 
 .. code-block:: text
 
