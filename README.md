@@ -107,7 +107,7 @@ Open (none of these stands against a sign-off check):
   with RSZ-0074 (on R7's and R7V's databases): the global router took the
   ECO's detailed wires as routes. Since the release, `flow/eco.tcl` clears
   guides and wires and routes globally afresh when `ECO_INPUT` names its
-  input; so run on R8's final ECO database it completed, and the slice check
+  input; so run on R8's threshold-swapped database it completed, and the slice check
   passed on the result (4,400 of 4,400), but its reroute left -19.6 ps at SS
   (+5.1 ps after the threshold swap; not taken further). The ECO routes
   every signal wire again (about 25 minutes at 12 threads), because a
