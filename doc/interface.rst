@@ -163,8 +163,12 @@ Framing
 The beat count restarts after every beat with ``pix_tlast``, and after
 reset. A record is kept only if ``pix_tlast`` comes on its sixth beat. A
 record whose ``pix_tlast`` comes earlier or later is discarded whole, sets
-``STATUS.FRAME_ERROR`` and is not counted in ``PIXELS``. Beats are accepted
-as usual while a discarded record passes. For example, when a core reset
+``STATUS.FRAME_ERROR`` and is not counted in ``PIXELS``. The flag is set at
+the second edge after the discarded record's last beat is accepted, or, for a
+record of one beat that waits for the front end, at the second edge after the
+front end takes it, which can be after a drain and after a write that cleared
+the flag in between. Beats are accepted as usual while a discarded record
+passes. For example, when a core reset
 cuts a record after its third beat and the source then presents beats 3 to 5,
 those three beats form a short record that is discarded, and the next record
 is processed normally.
@@ -309,13 +313,15 @@ core before ``apb_pready`` rises.
      - ``PIXELS``
      - read only
      - 0
-     - bits 16:0, kept records of the open tile, limited at 0x1FFFF. Set to 0
-       at the acceptance of a marker.
+     - bits 16:0, kept records of the open tile, limited at 0x1FFFF. A kept
+       record counts at the edge after its last beat is accepted. Set to 0 at
+       the edge after a marker's acceptance.
    * - 0x010
      - ``TILES``
      - read only
      - 0
-     - bits 15:0, markers accepted since the core reset, wrapping.
+     - bits 15:0, markers accepted since the core reset, wrapping. A marker
+       counts at the edge after its acceptance.
    * - 0x014
      - ``CLIPPED``
      - read only
@@ -423,10 +429,13 @@ tile whose marker made ``TILES`` t.
 3. Otherwise a marker was accepted during the sequence, and software starts
    again.
 
-This works because tile t's marker was accepted before the first ``TILES``
-read was sampled, so the last beat of the tile before it came at least two
-edges before the ``LAST_CLIPPED`` read, and ``DRAINING`` = 1 shows that tile
-t's own last beat came later. Markers may come back to back and the tile
+This works because tile t's marker was accepted at least two edges before
+the first ``TILES`` read was sampled, so the last beat of the tile before it
+came at least two edges before the ``LAST_CLIPPED`` read, and ``DRAINING`` =
+1 shows that tile t's own last beat came later. A ``TILES`` read that still
+returns t leaves the next tile's marker at the edge before that read or
+later, so the next tile's last beat comes after every read of the
+sequence. Markers may come back to back and the tile
 source never has to hold one. Software misses a tile's count only when it
 completes no such sequence between the end of that tile's drain and the end
 of the next one, which are at least 512 ``clk`` cycles apart (two beats for
@@ -458,7 +467,7 @@ pin is sampled low.
        ``LAST_CLIPPED``
    * - ``apb_presetn``
      - edge E+2 of ``apb_pclk``
-     - 4 ``apb_pclk`` cycles
+     - 4 ``apb_pclk`` cycles and 8 ``clk`` cycles, both clocks running
      - the APB slave and its side of the handshake, no core register
 
 Transfers up to and including the edge at which the reset takes effect are

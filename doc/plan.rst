@@ -419,7 +419,8 @@ Reset            Takes effect at edge  Released at edge      Minimum low time
 ===============  ====================  ====================  =====================
 ``rst_n``        E+3 of ``clk``        R+3 of ``clk``        64 ``clk`` and 6
                                                              ``apb_pclk`` cycles
-``apb_presetn``  E+2 of ``apb_pclk``   R+2 of ``apb_pclk``   4 ``apb_pclk`` cycles
+``apb_presetn``  E+2 of ``apb_pclk``   R+2 of ``apb_pclk``   4 ``apb_pclk`` and 8
+                                                             ``clk`` cycles
 ===============  ====================  ====================  =====================
 
 What the ports show from these edges on is given in the Gableroof-LSE
@@ -443,10 +444,14 @@ The minimum lengths are derived as follows.
   the 6 ``apb_pclk`` cycles (60 ns), which is the longer term in ``func``
   (64 cycles of 888 ps are 56.8 ns).
 * ``apb_presetn``. Two cycles give one clean sample, which clears the APB side
-  in one edge. A dropped request needs nothing more from the APB side,
-  because the core finishes its half of the handshake alone, and the busy
-  reset value of the acknowledge synchronizer keeps a new request back until
-  the core has dropped its acknowledge. Four cycles double the need.
+  in one edge, and four double the need. A dropped request needs nothing more
+  from the APB side, because the core finishes its half of the handshake
+  alone. The busy reset value of the acknowledge synchronizer keeps a new
+  request back only once the core has raised its acknowledge, and a request
+  that the core sampled before the reset took effect is acknowledged three
+  ``clk`` cycles after that sample. An access that may end normally samples
+  the acknowledge from R+3 on, so the reset must also last 3 ``clk`` cycles,
+  or that access ends on the old acknowledge and read data; 8 leave margin.
 
 The APB windows around each reset follow from these chains and fall inside
 those of the interface. After a core reset the APB side shows the core in

@@ -206,6 +206,14 @@ class Block:
     # Pixel stream
 
     def beat(self, data, last):
+        """Accept one pixel beat.
+
+        A discarded record sets the frame error here, at its last beat. The
+        block sets STATUS.FRAME_ERROR later (Gableroof-LSE interface, section
+        Framing): a record of one beat that waits for the front end sets it
+        only once the front end takes it, so a status clear issued in between
+        does not clear it.
+        """
         self._beat_count += 1
         if self._beat_count <= RECORD_BEATS:
             self._beats.append(data)

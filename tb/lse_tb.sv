@@ -559,7 +559,8 @@ module lse_tb;
     return count;
   endfunction
 
-  // Minimum lengths: 64 core cycles and 6 APB cycles for rst_n, 4 APB cycles for apb_presetn
+  // Minimum lengths: 64 core cycles and 6 APB cycles for rst_n, 4 APB cycles and 8 core cycles
+  // for apb_presetn
   realtime core_assert_time;
   realtime apb_assert_time;
 
@@ -585,7 +586,8 @@ module lse_tb;
   endtask
 
   task automatic release_apb_reset();
-    while (apb_low_edges < 4 || $realtime - apb_assert_time < 4 * APB_PERIOD)
+    while (apb_low_edges < 4 || $realtime - apb_assert_time < 4 * APB_PERIOD ||
+           $realtime - apb_assert_time < 8 * period_ns)
       @(negedge clk);
     wait_clear_time();
     apb_presetn = 1'b1;

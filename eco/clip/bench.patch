@@ -54,7 +54,7 @@
          self.overflow = False
          self.frame_error = False
          self.pixels = 0
-@@ -277,6 +301,7 @@
+@@ -285,6 +309,7 @@
              beats.append((pack_bytes(bytes_out[:16]), False))
              beats.append((pack_bytes(bytes_out[16:]), last))
          self.tiles.append(beats)
@@ -425,7 +425,7 @@
    task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
      logic [31:0] data;
      read_register(address, data);
-@@ -603,6 +743,16 @@
+@@ -605,6 +745,16 @@
        @(posedge apb_pclk);
    endtask
  
@@ -442,7 +442,7 @@
    // Stream helpers
    task automatic stream_to(input int stop);
      @(negedge clk);
-@@ -665,19 +815,25 @@
+@@ -667,19 +817,25 @@
    endtask
  
    // Segments first to last as tiles, each marker one cycle after its last beat and the
@@ -470,7 +470,7 @@
        end
      end
    endtask
-@@ -714,6 +870,7 @@
+@@ -716,6 +872,7 @@
      close_now(segment_tile(0));
      stream_to(segment_end(1));
      write_register(ADDR_SHIFT, segment_shift(1));
@@ -478,7 +478,7 @@
      wait_drained(1);
      $display("FIGURE drain_latency_cycles %0d", latency_cycles);
      if (latency_cycles > 9 || latency_cycles < 1)
-@@ -725,11 +882,21 @@
+@@ -727,11 +884,21 @@
      wait_drained(2);
    endtask
  
@@ -502,7 +502,7 @@
    endtask
  
    task automatic test_tile_edges();
-@@ -790,6 +957,7 @@
+@@ -792,6 +959,7 @@
      if (pix_next > c_first + 4)
        fail($sformatf("%0d beats of tile C accepted while the marker of tile B waits", pix_next - c_first));
      expect_register(ADDR_STATUS, STATUS_DRAINING | STATUS_READY, STATUS_DRAINING | STATUS_READY);
@@ -510,7 +510,7 @@
      phase = "tile_edges, releasing tile A";
      set_ready(READY_RANDOM, 60);
      wait_marker(4);
-@@ -826,6 +994,7 @@
+@@ -828,6 +996,7 @@
      write_register(ADDR_SHIFT, segment_shift(1));
      expect_register(ADDR_SHIFT, segment_shift(1));
      expect_register(ADDR_STATUS, STATUS_DRAINING | STATUS_READY);
@@ -518,7 +518,7 @@
      stream_to(segment_end(1));
      wait_cycles(300);
      if (tiles_drained != 0 || current_tile != NONE && current_beat != 0)
-@@ -872,6 +1041,7 @@
+@@ -874,6 +1043,7 @@
      wait_apb_core_ready();
      expect_register(ADDR_STATUS, STATUS_READY);
      expect_register(ADDR_SHIFT, 0);
@@ -526,7 +526,7 @@
      write_register(ADDR_SHIFT, segment_shift(2));
      stream_to(segment_end(2));
      wait_sent(segment_end(2));
-@@ -1021,6 +1191,7 @@
+@@ -1023,6 +1193,7 @@
      if (markers_accepted != 2 || marker_accept_edge < core_release_edge + 257 || marker_accept_edge > core_release_edge + 265)
        fail($sformatf("waiting marker accepted at edge R+%0d, expected R+257 to R+265", marker_accept_edge - core_release_edge));
      expect_register(ADDR_TILES, 1);
@@ -534,7 +534,7 @@
      expect_pix_rise = 1'b1;
      wait_drained(1);
  
-@@ -1139,6 +1310,7 @@
+@@ -1141,6 +1312,7 @@
        write_register(ADDR_SHIFT, 32'(offset + 1));
        expect_register(ADDR_SHIFT, 32'(offset + 1));
        expect_register(ADDR_STATUS, STATUS_READY, ~STATUS_DRAINING);
@@ -542,7 +542,7 @@
        shift = 32'(offset + 1);
      end
      if (tiles_drained != 0)
-@@ -1192,6 +1364,7 @@
+@@ -1194,6 +1366,7 @@
      wait_core_ready();
      expect_register(ADDR_STATUS, STATUS_READY);
      expect_register(ADDR_TILES, 0);
@@ -550,7 +550,7 @@
    endtask
  
    task automatic test_both_resets();
-@@ -1253,6 +1426,7 @@
+@@ -1255,6 +1428,7 @@
      expect_register(ADDR_STATUS, STATUS_READY);
      expect_register(ADDR_PIXELS, 0);
      expect_register(ADDR_TILES, 0);
@@ -558,7 +558,7 @@
  
      phase = "registers, SHIFT";
      write_register(ADDR_SHIFT, 32'hFFFF_FFFF);
-@@ -1265,7 +1439,7 @@
+@@ -1267,7 +1441,7 @@
      expect_register(ADDR_SHIFT, 32'h16);
  
      phase = "registers, unmapped addresses";
@@ -567,7 +567,7 @@
      foreach (unmapped[index]) begin
        apb_transfer(1'b0, unmapped[index], '0);
        if (!apb_done || !apb_error || apb_read_data !== 0)
-@@ -1303,6 +1477,7 @@
+@@ -1305,6 +1479,7 @@
      close_now(segment_tile(1));
      wait_drained(2);
      expect_register(ADDR_TILES, 2);
@@ -575,7 +575,7 @@
  
      // A framing error in every cycle of a STATUS clear keeps FRAME_ERROR set
      phase = "registers, set and clear in one cycle";
-@@ -1355,6 +1530,7 @@
+@@ -1357,6 +1532,7 @@
      expect_register(ADDR_STATUS, STATUS_READY);
      expect_register(ADDR_PIXELS, 0);
      expect_register(ADDR_TILES, 0);
@@ -583,7 +583,7 @@
  
      // A core clock slower than the APB clock keeps the acknowledge of one access high into the
      // setup phase of the next, so each read must still return its own register.
-@@ -1368,6 +1544,7 @@
+@@ -1370,6 +1546,7 @@
        expect_register(ADDR_TILES, 0);
        expect_register(ADDR_STATUS, STATUS_READY);
        expect_register(ADDR_PIXELS, 0);
@@ -591,7 +591,7 @@
      end
      period_ns = nominal_period;
      wait_cycles(4);
-@@ -1401,6 +1578,7 @@
+@@ -1403,6 +1580,7 @@
          write_register(ADDR_SHIFT, segment_shift(segment + 1));
        end
        read_register(ADDR_STATUS, data);
@@ -599,7 +599,7 @@
        if (bev_mode == READY_LOW) begin
          wait_cycles($urandom_range(300));
          set_ready(READY_RANDOM, $urandom_range(20, 100));
-@@ -1410,6 +1588,266 @@
+@@ -1412,6 +1590,266 @@
      wait_drained(count);
    endtask
  
@@ -866,7 +866,7 @@
    // PIXELS to its limit of 0x1FFFF and TILES through its wrap. This run takes about 36 million
    // cycles and is not one of the listed bench runs.
    task automatic test_counters();
-@@ -1509,11 +1947,29 @@
+@@ -1511,11 +1949,29 @@
      end
    end
  
@@ -898,7 +898,7 @@
      rst_n = 1'b0;
      apb_presetn = 1'b0;
      pix_tdata = '0;
-@@ -1568,6 +2024,25 @@
+@@ -1570,6 +2026,25 @@
      bev_held_data = '0;
      bev_held_last = 1'b0;
      bev_gap_check = 1'b0;
@@ -924,7 +924,7 @@
      current_tile = NONE;
      current_beat = 0;
      tiles_drained = 0;
-@@ -1603,20 +2078,15 @@
+@@ -1605,20 +2080,15 @@
        seed = 1;
      void'($urandom(seed));
  
@@ -952,7 +952,7 @@
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
      // Both resets from the random start state, each at its minimum length
-@@ -1636,7 +2106,7 @@
+@@ -1638,7 +2108,7 @@
  
      case (test_name)
        "workload": test_workload();
@@ -961,7 +961,7 @@
        "tile_edges": test_tile_edges();
        "backpressure": test_backpressure();
        "framing": test_framing();
-@@ -1646,12 +2116,16 @@
+@@ -1648,12 +2118,16 @@
        "registers": test_registers();
        "random": test_random();
        "counters": test_counters();
@@ -1028,7 +1028,7 @@
          pix = [HEADER]
          for first, count, shift, kept, tile, aux in self.segments:
              row = (first + SEGMENT_ROWS) | count << 24 | shift << 48 | kept << 56 | tile << 80 | aux << 96
-@@ -495,6 +510,65 @@
+@@ -521,6 +536,65 @@
      return case
  
  
@@ -1094,7 +1094,7 @@
  def make_counters(rng):
      case = Case('counters')
  
-@@ -544,6 +618,7 @@
+@@ -570,6 +644,7 @@
      'registers': make_registers,
      'random': make_random,
      'counters': make_counters,

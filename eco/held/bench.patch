@@ -28,7 +28,7 @@
          self.overflow = False
          self.frame_error = False
          self.pixels = 0
-@@ -302,6 +305,7 @@
+@@ -310,6 +313,7 @@
              beats.append((pack_bytes(bytes_out[16:]), last))
          self.tiles.append(beats)
          self.clipped = clipped_count(beats)
@@ -264,7 +264,7 @@
          clip_sharp_reads++;
      end
    endtask
-@@ -815,8 +855,8 @@
+@@ -817,8 +857,8 @@
    endtask
  
    // Segments first to last as tiles, each marker one cycle after its last beat and the
@@ -275,7 +275,7 @@
    task automatic run_tiles(input int first, input int last);
      int target;
      write_register(ADDR_SHIFT, segment_shift(first));
-@@ -830,10 +870,14 @@
+@@ -832,10 +872,14 @@
          stream_to(segment_end(segment + 1));
          write_register(ADDR_SHIFT, segment_shift(segment + 1));
          fork
@@ -291,7 +291,7 @@
        end
      end
    endtask
-@@ -1365,6 +1409,7 @@
+@@ -1367,6 +1411,7 @@
      expect_register(ADDR_STATUS, STATUS_READY);
      expect_register(ADDR_TILES, 0);
      expect_register(ADDR_CLIPPED, 0);
@@ -299,7 +299,7 @@
    endtask
  
    task automatic test_both_resets();
-@@ -1427,6 +1472,7 @@
+@@ -1429,6 +1474,7 @@
      expect_register(ADDR_PIXELS, 0);
      expect_register(ADDR_TILES, 0);
      expect_register(ADDR_CLIPPED, 0);
@@ -307,7 +307,7 @@
  
      phase = "registers, SHIFT";
      write_register(ADDR_SHIFT, 32'hFFFF_FFFF);
-@@ -1439,7 +1485,7 @@
+@@ -1441,7 +1487,7 @@
      expect_register(ADDR_SHIFT, 32'h16);
  
      phase = "registers, unmapped addresses";
@@ -316,7 +316,7 @@
      foreach (unmapped[index]) begin
        apb_transfer(1'b0, unmapped[index], '0);
        if (!apb_done || !apb_error || apb_read_data !== 0)
-@@ -1478,6 +1524,7 @@
+@@ -1480,6 +1526,7 @@
      wait_drained(2);
      expect_register(ADDR_TILES, 2);
      read_register(ADDR_CLIPPED, data);
@@ -324,7 +324,7 @@
  
      // A framing error in every cycle of a STATUS clear keeps FRAME_ERROR set
      phase = "registers, set and clear in one cycle";
-@@ -1531,6 +1578,7 @@
+@@ -1533,6 +1580,7 @@
      expect_register(ADDR_PIXELS, 0);
      expect_register(ADDR_TILES, 0);
      read_register(ADDR_CLIPPED, data);
@@ -332,7 +332,7 @@
  
      // A core clock slower than the APB clock keeps the acknowledge of one access high into the
      // setup phase of the next, so each read must still return its own register.
-@@ -1579,6 +1627,7 @@
+@@ -1581,6 +1629,7 @@
        end
        read_register(ADDR_STATUS, data);
        read_register(ADDR_CLIPPED, data);
@@ -340,7 +340,7 @@
        if (bev_mode == READY_LOW) begin
          wait_cycles($urandom_range(300));
          set_ready(READY_RANDOM, $urandom_range(20, 100));
-@@ -1848,6 +1897,297 @@
+@@ -1850,6 +1899,297 @@
        fail($sformatf("only %0d pinned reads of CLIPPED would show a sampling edge one early or one late", clip_sharp_reads));
    endtask
  
@@ -638,7 +638,7 @@
    // PIXELS to its limit of 0x1FFFF and TILES through its wrap. This run takes about 36 million
    // cycles and is not one of the listed bench runs.
    task automatic test_counters();
-@@ -2036,6 +2376,16 @@
+@@ -2038,6 +2378,16 @@
      clip_reads = 0;
      clip_pinned_reads = 0;
      clip_sharp_reads = 0;
@@ -655,7 +655,7 @@
      reset_seen_time = 0.0;
      ready_rise_time = -1.0;
      last_ready_time = -1.0;
-@@ -2081,9 +2431,11 @@
+@@ -2083,9 +2433,11 @@
      foreach (pix_fire_edge[index])
        pix_fire_edge[index] = NONE;
  
@@ -668,7 +668,7 @@
      else
        case_names.push_back(test_name);
      load_case(case_names[0]);
-@@ -2117,15 +2469,18 @@
+@@ -2119,15 +2471,18 @@
        "random": test_random();
        "counters": test_counters();
        "clipping": test_clipping();

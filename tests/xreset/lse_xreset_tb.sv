@@ -83,7 +83,8 @@ module lse_xreset_tb;
   end
 
   // Resets at their minimum lengths
-  // rst_n needs 64 clk and 6 apb_pclk cycles, and the APB cycles are the longer.
+  // rst_n needs 64 clk and 6 apb_pclk cycles, apb_presetn 4 apb_pclk and 8 clk
+  // cycles, and the APB cycles are the longer in both.
   initial begin
     #(APB_PERIOD * 4);
     apb_presetn = 1'b1;

@@ -89,7 +89,7 @@ Open (none of these stands against a sign-off check):
 - Release 1.3 is not declared: one `make signoff` of the four releases from a clean checkout, which must exit 0 within 5 h 30 min, has not been run; its schedule is an estimate from R12's times (about 4 h 42 min).
 - A route of only the touched nets is not proven on this block: for release 1.3 the router's incremental route stopped on DRT-1231 and, once clean, crashed writing back (H2), the route with neighbours cleared stopped on DRT-1231 (H4) and the special-net route left 4 checker markers (H3), so release 1.3 routes every signal wire again and replaces 13 metal and via masks ([runs H1 to H9](runs/h1_held_build.rst), [run H3](runs/h3_held_special.rst)); release 1.2's tie nets failed the same way ([runs SP1 to SP4](runs/sp1_spare_route.rst)).
 - The new `make signoff` that starts each release's sign-off while the next one builds has been tried only with stub commands; its whole run time is not measured.
-- The 1.3 bench has listed weaknesses, among them a read sequence that rests on `TILES` counting a marker within about 11 edges, which the interface does not state ([tests, Weaknesses of the 1.3 bench](tests/README.md#weaknesses-of-the-13-bench)).
+- The 1.3 bench has listed weaknesses, among them no run that checks the edge at which `TILES` counts a marker, on which the read sequence rests ([tests, Weaknesses of the 1.3 bench](tests/README.md#weaknesses-of-the-13-bench)).
 - After release 1.3 the spares left reach the north band's top rows less well than the plan's 32 um (inverters 51.4 um, buffers 57.2 um, flops 40.9 um) ([integration notes, Release 1.3](doc/integration.rst#release-1-3)).
 - Release 1.3's copy flops are in the clock modules near the register file, not in the hold modules at the count that the spare plan drew, and their clock gates sit on the nearest ungated leaves, not on the count's leaf; the hold modules' build missed setup by 216 ps ([run H1](runs/h1_held_build.rst)).
 - Setup at SS is +3.22 ps in release 1.2 and +3.92 ps in release 1.3, and hold at FF +5.29 and +4.52 ps, all moved by the whole-block reroutes ([runs SP1 to SP4](runs/sp1_spare_route.rst), [run H9](runs/h1_held_build.rst)).

@@ -775,11 +775,10 @@ minutes in two invocations, so CI does not run it.
   passes every check made between drains. Such a loss is seen only during a
   drain, which the run covers once for a write and once for an APB reset
   (`held_write_clears` and `held_apb_reset` are caught there alone).
-- The interface does not say at which edge `TILES` counts an accepted
-  marker. The read sequence is sound as long as `TILES` follows within fewer
-  edges than lie between two of its reads (about 11 at 888 ps). On the RTL
-  it follows one edge after the acceptance, and the bench holds the
-  sequence to the model only there.
+- `TILES` counts a marker at the edge after its acceptance (the interface,
+  section Registers), and the read sequence rests on that edge. No run
+  checks the edge itself: a design that counted a marker later, but within
+  fewer edges than lie between two reads (about 11 at 888 ps), would pass.
 - The run covers the read sequence at a `clk` period of 888 ps only, with
   tiles of two records, because a tile of 32 records cannot be queued while
   another drains. No run reads `LAST_CLIPPED` with `clk` at 16 ns.
