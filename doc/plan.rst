@@ -1561,7 +1561,11 @@ development build and not yet declared (``runs/h1_held_build.rst``). Run
 H9 routed the block again, as releases 1.1 and 1.2 do, and on its database
 ``signoff run signoff/lse_held.toml --release`` gave SIGNOFF PASS with the
 release bars (30 checks, record 17 of 17), and every own check of release
-1.2 passed on release 1.3.
+1.2 passed on release 1.3. The clean ``make signoff`` that declares it
+started as run R13 and was stopped after release 1.2's route, with
+releases 1.0 and 1.1 rebuilt and signed off again (``runs/r13_signoff.rst``):
+release 1.0 alone took 2 h 58 min to build, and the whole run comes to
+over 8 hours on that machine.
 
 The first build (H1) followed the spare plan: copy flops at the count and
 an AOI22 multiplexer in front of the read data. It missed setup at SS by

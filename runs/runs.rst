@@ -550,6 +550,17 @@ Utilization counts standard cells, taps and macros over the core.
      - 0
      - 0; clock slew 54.68 ps at SS
      - 64,105 cells, 53.70%
+   * - R13
+     - 6d397fb, one clean clone
+     - ``make signoff THREADS=12`` stopped part way: releases 1.0 and 1.1
+       rebuilt, signed off with the release bars, own checks passed;
+       release 1.2 stopped after its route
+     - +7.40 (lse), +6.64 (lse_clip) at sign-off
+     - 0
+     - +5.21, +3.72 at FF
+     - 0
+     - 0
+     - releases 1.0 and 1.1 as R12; 2 h 58 min for release 1.0's build
 
 Records of the runs that decided something:
 
@@ -580,6 +591,7 @@ Records of the runs that decided something:
 - R12, the closing run of releases 1.0, 1.1 and 1.2
 - H1 to H9, building and routing release 1.3's metal change
 - H3, the special-net route of release 1.3 with padded line ends
+- R13, the clean make signoff of the four releases, stopped part way
 
 A clean-checkout ``make signoff THREADS=12`` at 12610c3 reproduced R8 and
 its mutant draw had one survivor, 29 of 30: ``u_drain.reserved_q[0]`` held

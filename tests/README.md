@@ -784,5 +784,3 @@ minutes in two invocations, so CI does not run it.
   another drains. No run reads `LAST_CLIPPED` with `clk` at 16 ns.
 - A core reset that takes effect while a last beat is taken, at edge E+2 or
   E+3, is not reached. The bench expects 0 there, which no read can see.
-- The sign-off command's netlist runs, coverage and mutants have not been
-  run on release 1.3 with this bench.
