@@ -211,7 +211,9 @@ which case slot 0 is exact and only seven slots can round up. The model
 reaches 259 with d = {0, 2, 2, 2, 2, 2, 2, 7}. A feature is at least -128,
 so one record moves one accumulator by at most 33,152 and a tile by at most
 1,086,324,736, below 2**31. When the 32,769th record of a tile is kept,
-``STATUS.OVERFLOW`` is set. The sums of such a tile are not specified.
+``STATUS.OVERFLOW`` is set. Only the 32,769th record of a tile sets it, so a
+write of 1 later in that tile clears it until another tile overflows. The
+sums of such a tile are not specified.
 
 Tile control and drain
 ----------------------
@@ -261,9 +263,12 @@ taken.
 Drain latency
 ~~~~~~~~~~~~~
 
-With no record in flight and ``bev_tready`` high, ``bev_tvalid`` is high
-in cycle 9 at the latest, counting the cycle that ends with the marker's
-acceptance edge as cycle 0. The drain latency is that cycle's number. With ``bev_tready`` held high, the 512 beats of a tile follow
+A record is in flight from its first beat until 60 cycles after the edge
+that accepts its last beat, or, if its first beat is accepted during a
+drain, until 62 cycles after the edge at which that drain's last beat is
+taken, whichever is later. With no record in flight and ``bev_tready`` high,
+``bev_tvalid`` is high in cycle 9 at the latest, counting the cycle that ends
+with the marker's acceptance edge as cycle 0. The drain latency is that cycle's number. With ``bev_tready`` held high, the 512 beats of a tile follow
 each other in consecutive cycles.
 
 Throughput
@@ -300,7 +305,7 @@ core before ``apb_pready`` rises.
      - ``SHIFT``
      - read, write
      - 0
-     - bits 4:0, drain shift. Other bits read 0.
+     - bits 4:0, drain shift
    * - 0x008
      - ``STATUS``
      - read, write 1 to clear
@@ -328,18 +333,19 @@ core before ``apb_pready`` rises.
      - 0
      - bits 13:0, bytes at full scale (-128 or 127) in the beats of the
        current tile taken on the east stream. Set to 0 at the acceptance of
-       a marker. Other bits read 0. A write has no effect and, as for
-       ``PIXELS``, no error. Releases 1.1, 1.2 and 1.3.
+       a marker. Releases 1.1, 1.2 and 1.3.
    * - 0x018
      - ``LAST_CLIPPED``
      - read only
      - 0
      - bits 13:0, the whole ``CLIPPED`` count of the last tile whose last
-       beat was taken on the east stream. Other bits read 0. A write has no
-       effect and no error. Release 1.3 only.
+       beat was taken on the east stream. Release 1.3 only.
 
-An access to any other address (0x01C, for example) ends with
-``apb_pslverr`` high, read data 0 and no effect. When a sticky bit is set by
+A write to a read-only register or field (``ID``, ``PIXELS``, ``TILES``,
+``CLIPPED``, ``LAST_CLIPPED``, ``STATUS`` bits 3:2) has no effect and no
+error. Bits not listed read 0. An access to any other address (0x01C, for
+example) ends in its first access cycle with ``apb_pslverr`` high, read data
+0 and no effect. When a sticky bit is set by
 the core and cleared by a write in the same core cycle, it stays set.
 
 Reading a core register
@@ -353,7 +359,7 @@ feeds the read multiplexer directly, with no register in between.
 Let A be the ``apb_pclk`` edge that ends the access's setup phase and P the
 ``apb_pclk`` edge at which ``apb_pready`` rises. For every access, S is no
 earlier than the fourth rising edge of ``clk`` after A, and it comes before
-the ``apb_pclk`` edge two edges ahead of P.
+``apb_pclk`` edge P-2.
 The APB side raises its request at A only when the acknowledge of the
 previous core access has already been seen to fall, which is the case when
 A comes at least 3 + ceil(5 Tclk / Tapb) ``apb_pclk`` edges after the

@@ -192,7 +192,7 @@ at most one half, so they sum to at most 260. With features down to -128, one
 record moves one accumulator by at most 260 x 128 = 33,280, and a tile by at
 most 33,280 x 32,768 = 1,090,519,040, about half of 2**31. The positive side
 is smaller (260 x 127). The 32-bit accumulators therefore need no guard bits.
-``STATUS.OVERFLOW`` is set when the 32,769th record of a tile is kept.
+``STATUS.OVERFLOW`` is set only when the 32,769th record of a tile is kept.
 
 Memories and the clearing sweep
 -------------------------------
@@ -237,6 +237,23 @@ and starts at the first later edge at which the closed tile's count is zero,
 counting a record kept at that edge. With no record in flight this is the edge
 after the accepting edge. The accumulate holds any bundle whose tag differs
 from the tile in memory until the drain has written its last zero.
+
+The interface's bounds on a record in flight follow from this. In a
+back-to-back burst the first softmax stage and the accumulate each take a
+record every 16 cycles, and a record's beats are accepted in the five cycles
+after the record ahead leaves selection. With the last beat of the burst at
+edge L, the last record leaves selection at L+11 and the first softmax stage
+at L+27, its bundle starts at L+41, and its last slot's write cycle ends at
+L+61, so the drain starts at L+62 at the earliest. A marker accepted at L+61
+or later gives the first beat in cycle 8, and one at L+60 in cycle 9: hence 60
+cycles. A drain holds at most four records in the front end (selection, the
+two softmax stages and a waiting bundle). With Z the edge of the drain's last
+zero write, their bundles start at Z+2, Z+18, Z+34 and Z+50, the last one's
+write cycle ends at Z+70, and the drain's last beat is taken at Z+7 at the
+earliest, so a marker accepted 62 cycles after that beat starts the next
+drain at Z+71 or later and gives the first beat in cycle 9 at the latest. A
+record whose last beat comes later than Z+9 is bounded by the 60 cycles
+instead.
 
 Marker hold
 ~~~~~~~~~~~

@@ -247,9 +247,12 @@ class Block:
             step = weight * count
             for channel in range(CHANNELS):
                 sums[channel] += step * features[channel]
+        before = self._tile_records
         self._tile_records += count
         self.pixels = min(PIXELS_LIMIT, self.pixels + count)
-        if self._tile_records > TILE_RECORD_LIMIT:
+        # Only the 32,769th record of a tile sets the flag (Gableroof-LSE
+        # interface, section Overflow bound).
+        if before <= TILE_RECORD_LIMIT < self._tile_records:
             self.overflow = True
 
     # Tile control and registers

@@ -458,6 +458,20 @@ def test_overflow_at_32769th_record():
     assert not block.overflow
 
 
+def test_overflow_set_once_a_tile():
+    block = Block()
+    record = single_bin_record(features=[1] * 32)
+    block.record(record, count=32769)
+    assert block.status == 1
+    block.clear_status(1)
+    block.record(record)
+    assert block.pixels == 32770
+    assert block.status == 0
+    block.marker()
+    block.record(record, count=32770)
+    assert block.status == 1
+
+
 def test_pixels_limit_and_wrap():
     block = Block()
     record = single_bin_record(features=[127] * 32)

@@ -54,7 +54,7 @@
          self.overflow = False
          self.frame_error = False
          self.pixels = 0
-@@ -285,6 +309,7 @@
+@@ -288,6 +312,7 @@
              beats.append((pack_bytes(bytes_out[:16]), False))
              beats.append((pack_bytes(bytes_out[16:]), last))
          self.tiles.append(beats)
@@ -94,7 +94,7 @@
  # Exponential table and reciprocal
  
  def test_exp_table_values():
-@@ -485,6 +495,80 @@
+@@ -499,6 +509,80 @@
      assert all(data == 0 for data, _ in tile)
  
  

@@ -28,7 +28,7 @@
          self.overflow = False
          self.frame_error = False
          self.pixels = 0
-@@ -310,6 +313,7 @@
+@@ -313,6 +316,7 @@
              beats.append((pack_bytes(bytes_out[16:]), last))
          self.tiles.append(beats)
          self.clipped = clipped_count(beats)
@@ -38,7 +38,7 @@
          self.pixels = 0
 --- a/model/test_lse_model.py
 +++ b/model/test_lse_model.py
-@@ -497,10 +497,10 @@
+@@ -511,10 +511,10 @@
  
  # ID and clipped bytes
  
@@ -52,7 +52,7 @@
  
  
  def test_full_scale_bytes_of_one_beat():
-@@ -569,6 +569,61 @@
+@@ -583,6 +583,61 @@
      assert block.clipped == 0
  
  
