@@ -51,9 +51,12 @@ check-slices: $(BUILD)/6_final.odb
 # The four releases are built in turn, each on the final database of the one
 # before it. Once a release's views exist, its sign-off run and the project's
 # own checks of what the command does not cover start in the background,
-# while the next release builds. Every step that can run does, and the
-# target fails if any step failed or any sign-off run gave less than SIGNOFF
-# PASS. Each step's start and end go into build/signoff/times.txt.
+# while the next release builds. One sign-off run goes at a time: a run
+# starts when the one before it has ended, since three side by side beside a
+# whole-block route went over the machine's 47 GiB (run R13). Every step that
+# can run does, and the target fails if any step failed or any sign-off run
+# gave less than SIGNOFF PASS. Each step's start and end go into
+# build/signoff/times.txt.
 SIGNOFF_RELEASES := lse lse_clip lse_spare lse_held
 SIGNOFF_TIMES := build/signoff/times.txt
 
@@ -64,7 +67,8 @@ SIGNOFF_FLAGS ?= --release
 # Cores
 # Beside a build, whose detailed route keeps about nine cores busy at
 # THREADS=12, a sign-off run gets a third of THREADS and the own checks four
-# threads. The last sign-off run has no build beside it and gets THREADS.
+# threads. A sign-off run that starts once every build has ended gets
+# THREADS, as the last one always does.
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 2) / 3 )))
 SIGNOFF_LAST_JOBS ?= $(THREADS)
 SIGNOFF_CHECK_THREADS ?= 4
@@ -101,8 +105,8 @@ signoff_release = release_steps $(1) '$(SIGNOFF_BUILD_$(1))' '$(SIGNOFF_CHECKS_$
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff; \
-	rm -f $(SIGNOFF_TIMES) $(foreach release,$(SIGNOFF_RELEASES),build/signoff/$(release).log build/signoff/$(release).checks.log); \
-	status=0; built=; broken=; chain=; background=; begin=$$(date -u '+%F %T'); \
+	rm -f $(SIGNOFF_TIMES) build/signoff/builds.done $(foreach release,$(SIGNOFF_RELEASES),build/signoff/$(release).log build/signoff/$(release).checks.log); \
+	status=0; built=; broken=; chain=; verdicts=; background=; begin=$$(date -u '+%F %T'); \
 	record() { \
 	  printf '%s  %s  %6d s  %-4s  %s\n' "$$1" "$$(date -u '+%F %T')" $$2 $$3 "$$4" >> $(SIGNOFF_TIMES); \
 	}; \
@@ -117,6 +121,12 @@ signoff:
 	verdict() { \
 	  signoff run signoff/$$1.toml $(SIGNOFF_FLAGS) -j $$2 --out build/signoff/$$1 > build/signoff/$$1.log 2>&1 \
 	    && tail -n 1 build/signoff/$$1.log | grep -q '^SIGNOFF PASS'; \
+	}; \
+	queued_verdict() { \
+	  local name=$$1 cores=$$2 previous=$$3; \
+	  while [ -n "$$previous" ] && kill -0 $$previous 2>/dev/null; do sleep 10; done; \
+	  [ -e build/signoff/builds.done ] && cores=$(SIGNOFF_LAST_JOBS); \
+	  step "$$name sign-off (-j $$cores)" verdict $$name $$cores; \
 	}; \
 	own_checks() { \
 	  local release=$$1 previous=$$2 check result=0; \
@@ -142,13 +152,15 @@ signoff:
 	    return; \
 	  fi; \
 	  built="$$built $$stamps"; \
-	  step "$$name sign-off (-j $$cores)" verdict $$name $$cores & \
-	  background="$$background sign-off/$$name:$$!"; \
+	  queued_verdict $$name $$cores "$$verdicts" & \
+	  verdicts=$$!; \
+	  background="$$background sign-off/$$name:$$verdicts"; \
 	  own_checks $$name "$$chain" $$checks > build/signoff/$$name.checks.log 2>&1 & \
 	  chain=$$!; \
 	  background="$$background checks/$$name:$$chain"; \
 	}; \
 	$(foreach release,$(SIGNOFF_RELEASES),$(call signoff_release,$(release))) \
+	touch build/signoff/builds.done; \
 	for job in $$background; do \
 	  wait $${job##*:} || { echo "$${job%:*}: FAIL"; status=1; }; \
 	done; \
