@@ -390,7 +390,7 @@ nothing else at the ports. It is made as an ECO on release 1.0's final
 database (the specification, ECO for release 1.1), and its views are
 written into ``build/lse_clip/views/`` by ``make eco-clip-views``, with the
 same file names as release 1.0's. Figures in this section come from run E8
-(``runs/e5_eco.rst``), its sign-off runs and the views that it wrote.
+(run record E5 to E8), its sign-off runs and the views that it wrote.
 
 ========================  ==============================  ==============================
 Item                      Release 1.0                     Release 1.1
@@ -519,8 +519,8 @@ A metal-only change takes a spare in this order:
 The last step is not proven on this block. Three attempts to route the
 spares' own tie nets that way failed the router's checker, because with
 the other nets held as special nets the router does not apply the corner
-and end-of-line rules to their shapes (runs SP1 to SP3,
-``runs/sp1_spare_route.rst``). Release 1.2 was therefore routed as a whole
+and end-of-line rules to their shapes (runs SP1 to SP3 in
+run record SP1 to SP4). Release 1.2 was therefore routed as a whole
 block again, and a metal-only change must start from that finding.
 
 The LEF is byte for byte release 1.1's. The Liberty views keep every arc,
@@ -538,7 +538,7 @@ whole ``CLIPPED`` count of the last tile whose last beat was taken
 included, and only connections and wires change (the sign-off's frozen
 check, with ``base_layers`` kept). The views are written into
 ``build/lse_held/views/`` by ``make eco-held-views``, with the same file
-names as before. Figures in this section come from run H9 (``runs/h1_held_build.rst``) and its
+names as before. Figures in this section come from run H9 (run record H1 to H9) and its
 sign-off runs; release 1.3 is not yet declared (README, Status).
 
 ========================  ==============================  ==============================

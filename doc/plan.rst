@@ -877,11 +877,11 @@ route and the threshold swap (E6); it is now made in two steps (Clipping
 counter).
 
 The ECO was meant to route only the nets that it touches and keep every
-other wire of release 1.0. Three runs (E1 to E3, ``runs/e1_eco_route.rst``)
+other wire of release 1.0. Three runs (run record E1 to E3)
 stopped in the router's third pass with DRT-1231 on a pin of a net that the
 ECO does not touch. A worker of the router takes up an old net whose wire
 ends on a pin inside its box and stops when none of the pin's access points
-lies in the box. In run E5 (``runs/e5_eco.rst``) the router went past that
+lies in the box. In run E5 (run record E5 to E8) the router went past that
 pin once its net was taken up too, kept 422 violations from the ninth pass
 to the fortieth, and crashed while writing its wires back, as release
 1.0's run R5E had. So the stage gives the touched nets guides of their own,
@@ -1029,7 +1029,7 @@ Routing
 
 The tie nets were to be routed with every other wire held, as a metal-only
 change will route. Three attempts failed on the router's checker (runs SP1
-to SP3, ``runs/sp1_spare_route.rst``), so the route stage
+to SP3 in run record SP1 to SP4), so the route stage
 (``eco/spare/route_block.tcl``) routes the whole block again as release
 1.1's does: the tie nets and the held nets over new cells with M2 shapes get
 guides of their own, every other net keeps release 1.1's guides, and every
@@ -1574,13 +1574,13 @@ Release 1.3
 Release 1.3 adds ``LAST_CLIPPED`` (interface, Clipped bytes) as a
 metal-only change on release 1.2's final database, from 57 of its spares
 (Spares taken by release 1.3 above). It is built and signed off on one
-development build and not yet declared (``runs/h1_held_build.rst``). Run
+development build and not yet declared (run record H1 to H9). Run
 H9 routed the block again, as releases 1.1 and 1.2 do, and on its database
 ``signoff run signoff/lse_held.toml --release`` gave SIGNOFF PASS with the
 release bars (30 checks, record 17 of 17), and every own check of release
 1.2 passed on release 1.3. The clean ``make signoff`` that declares it
 started as run R13 and was stopped after release 1.2's route, with
-releases 1.0 and 1.1 rebuilt and signed off again (``runs/r13_signoff.rst``):
+releases 1.0 and 1.1 rebuilt and signed off again (run record R13):
 release 1.0 alone took 2 h 58 min to build, and the whole run comes to
 over 8 hours on that machine.
 
@@ -1589,8 +1589,8 @@ an AOI22 multiplexer in front of the read data. It missed setup at SS by
 216 ps on ``CLIPPED``'s own path into ``core_rdata_q``, so the read now
 goes through ``core_rdata_q``'s scan inputs and the copy flops moved next
 to the register file (Spares taken by release 1.3). The route of the
-touched nets alone failed three ways (H2 to H4,
-``runs/h3_held_special.rst``), so the change replaces 13 metal and via
+touched nets alone failed three ways (H2 to H4, run
+records H1 to H9 and H3), so the change replaces 13 metal and via
 masks (M1 to M7, V1 to V6) and keeps V7, M8, V8 and M9 with every base
 layer. The first whole-block route (H5) passed the sign-off but left
 ``u_select.list_clk``'s leaf inputs at 60.05 ps of clock slew at SS, a net

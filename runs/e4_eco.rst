@@ -15,7 +15,7 @@ buffers. The stage now routes the block globally and in detail afresh, and
 ``clip::require_routes`` stops it when a net of two pins or more has no
 guides before the detailed route or no wire after it. On E4's routed
 database that check fails with ``clip route: 650 nets without wires``. Runs
-E5 to E8 (``runs/e5_eco.rst``) follow.
+E5 to E8 (run record E5 to E8) follow.
 
 Run E4 was the ECO of release 1.1 as make built it at the time. The clean clone of run
 R9 (commit 12610c3, ``make gds views THREADS=12``, release 1.0's database
@@ -58,7 +58,7 @@ master back, and setup stood at +10.45 ps.
 Routing
 -------
 
-After runs E1 to E3 (``runs/e1_eco_route.rst``) the stage routes every
+After runs E1 to E3 (run record E1 to E3) the stage routes every
 signal wire again from its guides: 63,735 of 64,914 signal nets. The
 router's passes found 20,269, 3,038, 2,209, 106, 8, 1, 1 and 0 violations,
 19 minutes at 12 threads, and the slice check passed (4,400 of 4,400).

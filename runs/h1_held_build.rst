@@ -119,7 +119,7 @@ while writing back, so this attempt failed.
 H3: the special-net route with padded line ends
 -----------------------------------------------
 
-The third untried approach, on H1's patch: ``runs/h3_held_special.rst``.
+The third untried approach, on H1's patch: run record H3.
 The checker's markers at routed nets fell from 13 to 4 in four rounds but
 not to 0.
 

@@ -94,7 +94,7 @@ Sign-off
 Release 1.0's draw caught all 30 mutants this time, where R11's left the
 room mutant; why the draw changed was not looked into (the RTL is the same,
 and the selection run has new tiles since R11). Release 1.2's record row came from run SP4's database
-(``runs/sp1_spare_route.rst``), and every figure of R12 lies within the 2%
+(run record SP1 to SP4), and every figure of R12 lies within the 2%
 that the record check allows.
 
 Own checks

@@ -490,7 +490,7 @@ Utilization counts standard cells, taps and macros over the core.
      -
      - 0
      - 13, 5, 8, 4 checker markers at routed nets
-     - attempt 3, failed (``runs/h3_held_special.rst``)
+     - attempt 3, failed (run record H3)
    * - H4
      - 48b52da, on H5's patch
      - incremental route with the wires of 2,118 nets in the touched

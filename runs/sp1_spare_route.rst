@@ -180,7 +180,7 @@ signoff/lse_spare.toml --record`` on SP4's database wrote release 1.2's row
 of ``runs/signoff.csv`` (setup +2.495 ps, hold +4.572 ps, 73.13 mW, 484,456
 um of wire), against which the release run is held within 2%.
 
-Release 1.2 as built in run R12 (``runs/r12_closing.rst``), with the plan
+Release 1.2 as built in run R12 (run record R12), with the plan
 of 46 modules:
 
 .. list-table::
