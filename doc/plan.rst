@@ -1573,16 +1573,16 @@ Release 1.3
 
 Release 1.3 adds ``LAST_CLIPPED`` (interface, Clipped bytes) as a
 metal-only change on release 1.2's final database, from 57 of its spares
-(Spares taken by release 1.3 above). It is built and signed off on one
-development build and not yet declared (run record H1 to H9). Run
-H9 routed the block again, as releases 1.1 and 1.2 do, and on its database
-``signoff run signoff/lse_held.toml --release`` gave SIGNOFF PASS with the
-release bars (30 checks, record 17 of 17), and every own check of release
-1.2 passed on release 1.3. The clean ``make signoff`` that declares it
-started as run R13 and was stopped after release 1.2's route, with
-releases 1.0 and 1.1 rebuilt and signed off again (run record R13):
-release 1.0 alone took 2 h 58 min to build, and the whole run comes to
-over 8 hours on that machine.
+(Spares taken by release 1.3 above). It is declared at eca601f by run R13
+(run record R13): ``make signoff THREADS=12`` in three invocations on one
+clean clone's build folder, the third of which built release 1.3, gave
+SIGNOFF PASS with the release bars for the four releases and passed every
+own check. Its figures equal those of the development run H9 (run record
+H1 to H9), which routed the block again, as releases 1.1 and 1.2 do. One
+invocation from an empty folder would take about 8 hours on that machine
+(release 1.0 alone took 2 h 58 min to build), and three sign-off runs side
+by side beside release 1.3's route went over its 47 GiB, so the sign-off
+runs now go one at a time.
 
 The first build (H1) followed the spare plan: copy flops at the count and
 an AOI22 multiplexer in front of the read data. It missed setup at SS by

@@ -551,16 +551,20 @@ Utilization counts standard cells, taps and macros over the core.
      - 0; clock slew 54.68 ps at SS
      - 64,105 cells, 53.70%
    * - R13
-     - 6d397fb, one clean clone
-     - ``make signoff THREADS=12`` stopped part way: releases 1.0 and 1.1
-       rebuilt, signed off with the release bars, own checks passed;
-       release 1.2 stopped after its route
-     - +7.40 (lse), +6.64 (lse_clip) at sign-off
+     - 6d397fb, 023d3dd and eca601f, one clean clone's build folder
+     - ``make signoff THREADS=12`` in three invocations: the first stopped
+       after release 1.2's route, the second after the kernel ended release
+       1.3's route for want of memory, the third built release 1.3 and
+       exited 0 with SIGNOFF PASS and the release bars for the four
+       releases and every own check passing; release 1.3 declared
+     - +7.40 (lse), +6.64 (lse_clip), +3.22 (lse_spare), +3.92 (lse_held)
+       at sign-off
      - 0
-     - +5.21, +3.72 at FF
+     - +5.21, +3.72, +5.29, +4.52 at FF
      - 0
      - 0
-     - releases 1.0 and 1.1 as R12; 2 h 58 min for release 1.0's build
+     - as R12 and H9; 9,520 s for the third invocation, about 8 h for the
+       whole build
 
 Records of the runs that decided something:
 
@@ -591,7 +595,7 @@ Records of the runs that decided something:
 - R12, the closing run of releases 1.0, 1.1 and 1.2
 - H1 to H9, building and routing release 1.3's metal change
 - H3, the special-net route of release 1.3 with padded line ends
-- R13, the clean make signoff of the four releases, stopped part way
+- R13, the make signoff of the four releases in three invocations on one build folder, which declares release 1.3
 
 A clean-checkout ``make signoff THREADS=12`` at 12610c3 reproduced R8 and
 its mutant draw had one survivor, 29 of 30: ``u_drain.reserved_q[0]`` held

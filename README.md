@@ -8,9 +8,9 @@ feature for 32 channels in eight SRAMs. At each tile end it drains the tile as
 INT8 beats. It is hardened as one flat ASAP7 macro, top module `lse`, for
 1.125 GHz (888 ps) at SS, 0.63 V, 100 C.
 
-![Final layout of release 1.3 (run H9)](runs/held.png)
+![Final layout of release 1.3 (run R13)](runs/held.png)
 
-Release 1.3's final layout (run H9, not yet declared): the eight SRAMs in
+Release 1.3's final layout (run R13, the same picture as run H9's): the eight SRAMs in
 facing pairs along the south edge with the lane slices between them, and in
 red the 57 spare cells of release 1.2 that the metal change connects. Release
 1.2's picture with all 614 spares is `runs/spare.png`.
@@ -22,26 +22,26 @@ Release 1.1 (`lse_clip`) adds the `CLIPPED` register as an ECO on release
 on release 1.1's, and release 1.3 (`lse_held`) adds `LAST_CLIPPED` as a
 metal-only change from those spares. Each figure names the run that made it.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 (not declared) |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 | --- | --- | --- | --- | --- | --- |
-| Core clock | 888 ps at SS with OCV | +7.4 ps at SS, +96.7 ps at TT, +133.2 ps at FF (R8) | +6.64 ps at SS, +96.5 ps at TT, +131.4 ps at FF (E8 sign-off) | +3.22 ps at SS, +88.3 ps at TT, +127.0 ps at FF (R12 sign-off) | +3.92 ps at SS, +89.6 ps at TT, +126.9 ps at FF (H9 sign-off) |
-| Hold | met at every corner | +5.2 / +11.4 / +15.7 ps at FF / TT / SS in `func`, +5.2 / +6.5 / +8.2 ps in `shift` (R8) | +3.72 / +11.63 / +17.34 ps at FF / TT / SS in `func`, +3.72 / +9.94 / +9.17 ps in `shift` (E8 sign-off) | +5.29 / +11.50 / +15.19 ps at FF / TT / SS in `func`, +5.29 / +10.54 / +12.55 ps in `shift` (R12 sign-off) | +4.52 / +11.30 / +14.84 ps at FF / TT / SS in `func`, +4.52 / +7.38 / +9.40 ps in `shift` (H9 sign-off) |
-| Throughput | 16 cycles per pixel | 16.00 (R8 sign-off bench) | 16.00 (E8 sign-off bench) | 16.00 (R12 sign-off bench) | 16.00 (H9 sign-off bench) |
-| Drain latency | at most 9 cycles | 8 (R8 sign-off bench) | 8 (E8 sign-off bench) | 8 (R12 sign-off bench) | 8 (H9 sign-off bench) |
-| Cells | about 48,000 placed | 63,028 placed, 56,340 after synthesis (R8) | 63,491 placed, 55,662 after synthesis (E8) | 64,105 placed with 614 spare and tie cells (R12) | release 1.2's 64,105 in the same places, 57 spares connected (H9) |
-| Utilization | 54% | 53.3% in sign-off, 53.34% by `make check-targets` (R8) | 53.46% by `make clip-check-targets` (E8) | 53.70% by `make spare-check-targets` (R12) | 53.70% by `held-check-targets` (H9) |
-| Outline | 2:1 rectangle, frozen | die 284.04 x 142.02 um (40,339 um2), core 275.40 x 137.70 um (R8) | unchanged, with ports, pins and pin order, by the sign-off frozen check (E8) | unchanged, with ports, pins and pin order, by the sign-off frozen check (R12) | unchanged, with ports, pins, pin order and every base layer, by the sign-off frozen check (H9) |
-| SLVT share | at most 32% of cells | 15.7%, 9,904 of 63,028 cells (R8) | 15.7%, 9,991 of 63,491 cells (E8) | 15.6%, 9,991 of 64,105 cells (R12) | 15.6%, 9,991 of 64,105 cells (H9) |
-| Static drop | 3% per rail | 1.03% (7.22 mV) on VDD, 0.97% on VSS, at 73.2 mW (R8) | 1.02% (7.15 mV) on VDD, 0.96% on VSS, at 73.1 mW (E8 sign-off) | 1.03% (7.19 mV) on VDD, 0.96% on VSS, at 73.1 mW (R12 sign-off) | 1.02% (7.15 mV) on VDD, 0.96% on VSS, at 73.0 mW (H9 sign-off) |
-| Clock slew | 60 ps | 24.9 ps at TT at register clock pins in sign-off, 59.1 / 44.7 / 40.3 ps at SS / TT / FF at every tree pin in both modes by `flow/clock_slew.tcl` (R8) | 24.9 ps at TT at register clock pins in sign-off, 59.0 / 44.0 / 39.8 ps at SS / TT / FF at every tree pin in both modes by `make clip-check-clock-slew` (E8) | 25.0 ps at TT at register clock pins in sign-off, 58.8 / 44.3 / 39.8 ps at SS / TT / FF at every tree pin in both modes by `make spare-check-clock-slew` (R12) | 27.0 ps at TT at register clock pins in sign-off, 54.7 / 43.7 / 39.3 ps at SS / TT / FF at every tree pin in both modes by `held-check-clock-slew` (H9) |
-| Clock insertion | at most 350 ps mean at SS (plan) | 406.9 ps mean after the tree stage, 357.7 ps extracted at SS, not met (R8) | release 1.0's tree, the new leaf one buffer below a drain leaf (E8) | release 1.1's tree, 358.1 ps mean extracted at SS; the spare flops and clock gates are on no clock (R12) | release 1.2's tree, 358.3 ps mean extracted at SS; the copy flops' four clock gates on existing leaves (H9 sign-off) |
-| SRAM clock lead | about 60 ps at SS | 51.4 to 67.8 ps at SS, 26.4 to 34.1 ps at FF after the tree (R8) | release 1.0's tree, SRAM leaves not touched (E8) | release 1.1's tree (R12 frozen clock tree) | release 1.2's tree (H9 frozen clock tree) |
-| Port register skew | 30 ps from the mean (sign-off 44.4 ps) | 24.3 ps at SS, 17.0 ps at TT, 13.8 ps at FF (R8) | 25.3 ps at SS, 20.4 ps at TT, 17.6 ps at FF (E8 sign-off) | 26.2 ps at SS, 21.5 ps at TT, 18.7 ps at FF (R12 sign-off) | 26.0 ps at SS, 21.1 ps at TT, 18.4 ps at FF (H9 sign-off) |
-| Electrical | library slew and capacitance | no pin over (R8) | no pin over (E8 sign-off) | no pin over (R12 sign-off) | no pin over (H9 sign-off) |
-| Detailed routing | no marker | 0 after the eighth pass and after the ECO's reroute, no judged deck marker (R8) | 0 after the eighth pass of the whole-block route, no judged deck marker (E8) | 0 after the whole-block route, no judged deck marker (R12); a route of the tie nets alone failed (SP1 to SP3) | 0 after the whole-block route, no judged deck marker (H9); routes of the touched nets alone failed (H2 to H4) |
-| Frozen figures | release 1.1: at most 700 added, 0 moved; release 1.2: at most 614 added, 0 moved, netlist and logic kept; release 1.3: none added, removed, resized or moved, base layers kept | - | 569 added, 0 moved (E8 sign-off) | 614 added, 0 moved, removed or resized, 32,978 nets rerouted (R12 sign-off) | 0 added, removed, resized or moved; base layers and V7 to M9 kept, 13 masks replaced; 32,393 nets rerouted (H9 sign-off) |
-| Spare cells | 0.8 to 1.5% of release 1.1's cells, within the plan's reach (release 1.2) | - | - | 614 in 46 modules, 0.90%; every kind within 28.6 to 30.7 um of every row point (plan 32 um), clock gates 128.5 um (plan 130 um); the held copy's groups met; every input tied, no output loaded (R12 `make eco-spare-check`) | 57 used, the 557 left on their tie nets (H9 `make eco-held-check`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks (R8, R10, R11, R12) | SIGNOFF PASS with the release bars, 30 checks (E8, R11, R12) | SIGNOFF PASS with the release bars, 30 checks (R12) | SIGNOFF PASS with the release bars, 30 checks (H9, `--release` after its record run); not declared |
+| Core clock | 888 ps at SS with OCV | +7.4 ps at SS, +96.7 ps at TT, +133.2 ps at FF (R8) | +6.64 ps at SS, +96.5 ps at TT, +131.4 ps at FF (E8 sign-off) | +3.22 ps at SS, +88.3 ps at TT, +127.0 ps at FF (R12 sign-off) | +3.92 ps at SS, +89.6 ps at TT, +126.9 ps at FF (R13 sign-off) |
+| Hold | met at every corner | +5.2 / +11.4 / +15.7 ps at FF / TT / SS in `func`, +5.2 / +6.5 / +8.2 ps in `shift` (R8) | +3.72 / +11.63 / +17.34 ps at FF / TT / SS in `func`, +3.72 / +9.94 / +9.17 ps in `shift` (E8 sign-off) | +5.29 / +11.50 / +15.19 ps at FF / TT / SS in `func`, +5.29 / +10.54 / +12.55 ps in `shift` (R12 sign-off) | +4.52 / +11.30 / +14.84 ps at FF / TT / SS in `func`, +4.52 / +7.38 / +9.40 ps in `shift` (R13 sign-off) |
+| Throughput | 16 cycles per pixel | 16.00 (R8 sign-off bench) | 16.00 (E8 sign-off bench) | 16.00 (R12 sign-off bench) | 16.00 (R13 sign-off bench) |
+| Drain latency | at most 9 cycles | 8 (R8 sign-off bench) | 8 (E8 sign-off bench) | 8 (R12 sign-off bench) | 8 (R13 sign-off bench) |
+| Cells | about 48,000 placed | 63,028 placed, 56,340 after synthesis (R8) | 63,491 placed, 55,662 after synthesis (E8) | 64,105 placed with 614 spare and tie cells (R12) | release 1.2's 64,105 in the same places, 57 spares connected (R13) |
+| Utilization | 54% | 53.3% in sign-off, 53.34% by `make check-targets` (R8) | 53.46% by `make clip-check-targets` (E8) | 53.70% by `make spare-check-targets` (R12) | 53.70% by `held-check-targets` (R13) |
+| Outline | 2:1 rectangle, frozen | die 284.04 x 142.02 um (40,339 um2), core 275.40 x 137.70 um (R8) | unchanged, with ports, pins and pin order, by the sign-off frozen check (E8) | unchanged, with ports, pins and pin order, by the sign-off frozen check (R12) | unchanged, with ports, pins, pin order and every base layer, by the sign-off frozen check (R13) |
+| SLVT share | at most 32% of cells | 15.7%, 9,904 of 63,028 cells (R8) | 15.7%, 9,991 of 63,491 cells (E8) | 15.6%, 9,991 of 64,105 cells (R12) | 15.6%, 9,991 of 64,105 cells (R13) |
+| Static drop | 3% per rail | 1.03% (7.22 mV) on VDD, 0.97% on VSS, at 73.2 mW (R8) | 1.02% (7.15 mV) on VDD, 0.96% on VSS, at 73.1 mW (E8 sign-off) | 1.03% (7.19 mV) on VDD, 0.96% on VSS, at 73.1 mW (R12 sign-off) | 1.02% (7.15 mV) on VDD, 0.96% on VSS, at 73.0 mW (R13 sign-off) |
+| Clock slew | 60 ps | 24.9 ps at TT at register clock pins in sign-off, 59.1 / 44.7 / 40.3 ps at SS / TT / FF at every tree pin in both modes by `flow/clock_slew.tcl` (R8) | 24.9 ps at TT at register clock pins in sign-off, 59.0 / 44.0 / 39.8 ps at SS / TT / FF at every tree pin in both modes by `make clip-check-clock-slew` (E8) | 25.0 ps at TT at register clock pins in sign-off, 58.8 / 44.3 / 39.8 ps at SS / TT / FF at every tree pin in both modes by `make spare-check-clock-slew` (R12) | 27.0 ps at TT at register clock pins in sign-off, 54.7 / 43.7 / 39.3 ps at SS / TT / FF at every tree pin in both modes by `held-check-clock-slew` (R13) |
+| Clock insertion | at most 350 ps mean at SS (plan) | 406.9 ps mean after the tree stage, 357.7 ps extracted at SS, not met (R8) | release 1.0's tree, the new leaf one buffer below a drain leaf (E8) | release 1.1's tree, 358.1 ps mean extracted at SS; the spare flops and clock gates are on no clock (R12) | release 1.2's tree, 358.3 ps mean extracted at SS; the copy flops' four clock gates on existing leaves (H9) |
+| SRAM clock lead | about 60 ps at SS | 51.4 to 67.8 ps at SS, 26.4 to 34.1 ps at FF after the tree (R8) | release 1.0's tree, SRAM leaves not touched (E8) | release 1.1's tree (R12 frozen clock tree) | release 1.2's tree (R13 frozen clock tree) |
+| Port register skew | 30 ps from the mean (sign-off 44.4 ps) | 24.3 ps at SS, 17.0 ps at TT, 13.8 ps at FF (R8) | 25.3 ps at SS, 20.4 ps at TT, 17.6 ps at FF (E8 sign-off) | 26.2 ps at SS, 21.5 ps at TT, 18.7 ps at FF (R12 sign-off) | 26.0 ps at SS, 21.1 ps at TT, 18.4 ps at FF (R13 sign-off) |
+| Electrical | library slew and capacitance | no pin over (R8) | no pin over (E8 sign-off) | no pin over (R12 sign-off) | no pin over (R13 sign-off) |
+| Detailed routing | no marker | 0 after the eighth pass and after the ECO's reroute, no judged deck marker (R8) | 0 after the eighth pass of the whole-block route, no judged deck marker (E8) | 0 after the whole-block route, no judged deck marker (R12); a route of the tie nets alone failed (SP1 to SP3) | 0 after the whole-block route, no judged deck marker (R13); routes of the touched nets alone failed (H2 to H4) |
+| Frozen figures | release 1.1: at most 700 added, 0 moved; release 1.2: at most 614 added, 0 moved, netlist and logic kept; release 1.3: none added, removed, resized or moved, base layers kept | - | 569 added, 0 moved (E8 sign-off) | 614 added, 0 moved, removed or resized, 32,978 nets rerouted (R12 sign-off) | 0 added, removed, resized or moved; base layers and V7 to M9 kept, 13 masks replaced; 32,393 nets rerouted (R13 sign-off) |
+| Spare cells | 0.8 to 1.5% of release 1.1's cells, within the plan's reach (release 1.2) | - | - | 614 in 46 modules, 0.90%; every kind within 28.6 to 30.7 um of every row point (plan 32 um), clock gates 128.5 um (plan 130 um); the held copy's groups met; every input tied, no output loaded (R12 `make eco-spare-check`) | 57 used, the 557 left on their tie nets (R13 `make eco-held-check`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks (R8, R10, R11, R12) | SIGNOFF PASS with the release bars, 30 checks (E8, R11, R12) | SIGNOFF PASS with the release bars, 30 checks (R12) | SIGNOFF PASS with the release bars, 30 checks (H9, R13) |
 
 Release 1.0's figures come from run R8, one `make signoff THREADS=12` in a
 clean clone at commit fcbdae5. Runs R10 (cc7dd04), R11 (733ff92) and R12
@@ -52,44 +52,41 @@ the same database with the same sign-off figures. Release 1.2's figures come
 from run R12 ([record](runs/r12_closing.rst)): a clean clone with an empty
 build folder, built in three make invocations and signed off by `make
 signoff THREADS=12` at commit 448088d, with the floorplan check rerun at 1f3f499. Release 1.3's figures come
-from run H9 ([record](runs/h1_held_build.rst)): the metal change of commit
-48b52da on a copy of R12's build folder, routed by the route stage of
-ffb8bb2, taken to GDS and views by `make eco-held eco-held-views`, with its
-record and `--release` sign-off runs and the own checks; they are not yet
-from a clean `make signoff`. The SRAM figures rest on the kit's
+from run R13 ([record](runs/r13_signoff.rst)): the third `make signoff
+THREADS=12` invocation, at commit eca601f, on the build folder of a clean
+clone whose first two invocations had rebuilt releases 1.0 to 1.2; it
+built release 1.3 and signed off all four releases. They equal those of
+the development run H9 ([record](runs/h1_held_build.rst)). The SRAM figures rest on the kit's
 typical-only macro view and are estimates.
 
 ## Status
 
-Release 1.3 is built and not declared. On run H9's database `signoff run
-signoff/lse_held.toml --release` gives SIGNOFF PASS with the release bars
-(30 checks, record 17 of 17, with the rows of f23f3ef), and every own
-check of the release passes (`make eco-held-checks`' ten checks, run one by
-one on that database). The clean `make signoff` of the four releases,
-which declares a release, has run only part way (run R13: releases 1.0 and
-1.1 rebuilt and signed off again, release 1.2 routed), so release 1.3 is not yet
-signed off.
-
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2, the tape-out
-database, is declared at commit 448088d: run R12 gave SIGNOFF PASS with the
-release bars for `lse` (29 checks), `lse_clip` (30) and `lse_spare` (30),
-and every own check of the three releases passed, one of them after a fix (the floorplan check's chain count now leaves out the spare flops, commit 1f3f499, rerun on R12's database). Release 1.0 stays declared at fcbdae5 ([run R8](runs/r8_closing.rst)) and release 1.1 at
-733ff92 ([run R11](runs/r11_closing.rst)). Later commits change only
-documents, run records, the layout picture, the floorplan check's count of spare flops, the bench's release of the APB reset (which now also waits 8 `clk` cycles, the same edges at 888 ps) and release 1.3's files. How each release closed is
-told in [the plan, Closure](doc/plan.rst#closure).
+All four releases are signed off. Release 1.3, the metal change for the
+held wafers, is declared at commit eca601f: in run R13 ([record](runs/r13_signoff.rst)) the third
+`make signoff THREADS=12` invocation exited 0 with SIGNOFF PASS and the
+release bars for `lse` (29 checks), `lse_clip` (30), `lse_spare` (30) and
+`lse_held` (30), and every own check of each release passed. It was not one
+invocation from an empty build folder: three invocations ran on one clone's
+build folder (the first stopped after release 1.2's route, the second after
+release 1.3's route was ended for want of memory), and content stamps kept
+what had finished, as R12's three did. Release 1.2, whose base layers release 1.3
+keeps, stays declared at 448088d ([run R12](runs/r12_closing.rst)), release 1.1 at
+733ff92 ([run R11](runs/r11_closing.rst)) and release 1.0 at fcbdae5
+([run R8](runs/r8_closing.rst)). Commits after eca601f change only
+documents and run records. How each release closed is told in [the plan,
+Closure](doc/plan.rst#closure).
 
 Closed: the specification and interface, the reference model, the full-size
 RTL (frozen at 305c670, one later change in c54af21), the testbench, the
 constraints, the flow from synthesis to GDS with its ECO stage and threshold
 swap, the hand-off views, the integration notes, release 1.1's ECO,
-release 1.2's spare cells and release 1.3's specification, RTL patch,
-bench, metal change and route stage with their sign-off configurations.
+release 1.2's spare cells, and release 1.3's specification, RTL patch,
+bench, metal change, route stage and declaration.
 
 Open (none of these stands against a sign-off check):
 
-- Release 1.3 is not declared: one `make signoff` of the four releases from a clean checkout must exit 0. Run R13 started one at 6d397fb and was stopped part way, after release 1.2's route: releases 1.0 and 1.1 rebuilt (2 h 58 min and 1 h 29 min) and signed off again with the release bars (SIGNOFF PASS, 29 and 30 checks, the figures of R12), and the own checks of both passed ([run R13](runs/r13_signoff.rst)). On this machine the whole run comes to over 8 hours, more than a working session, so it is to be finished by a later `make signoff` on R13's build folder, which content stamps let continue from the stages that finished.
+- The whole `make signoff` from an empty build folder has not run as one invocation: from R13's step times it comes to about 8 h on this machine (release 1.0's build alone 2 h 58 min), over the 5 h 30 min asked for and over a working session, so R13 ran it in three invocations on one build folder ([run R13](runs/r13_signoff.rst)). Its sign-off runs now go one at a time, since three side by side beside a whole-block route went over the machine's 47 GiB.
 - A route of only the touched nets is not proven on this block: for release 1.3 the router's incremental route stopped on DRT-1231 and, once clean, crashed writing back (H2), the route with neighbours cleared stopped on DRT-1231 (H4) and the special-net route left 4 checker markers (H3), so release 1.3 routes every signal wire again and replaces 13 metal and via masks ([runs H1 to H9](runs/h1_held_build.rst), [run H3](runs/h3_held_special.rst)); release 1.2's tie nets failed the same way ([runs SP1 to SP4](runs/sp1_spare_route.rst)).
-- The `make signoff` that starts each release's sign-off while the next one builds has run only up to release 1.2's build (R13); its whole run time is not measured.
 - The 1.3 bench has listed weaknesses, among them no run that checks the edge at which `TILES` counts a marker, on which the read sequence rests ([tests, Weaknesses of the 1.3 bench](tests/README.md#weaknesses-of-the-13-bench)).
 - After release 1.3 the spares left reach the north band's top rows less well than the plan's 32 um (inverters 51.4 um, buffers 57.2 um, flops 40.9 um) ([integration notes, Release 1.3](doc/integration.rst#release-1-3)).
 - Release 1.3's copy flops are in the clock modules near the register file, not in the hold modules at the count that the spare plan drew, and their clock gates sit on the nearest ungated leaves, not on the count's leaf; the hold modules' build missed setup by 216 ps ([run H1](runs/h1_held_build.rst)).
@@ -157,7 +154,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make eco-held-special` | study (run H3): the touched nets alone routed with every other net special and their line ends padded |
 | `make check-mutant-room` | the proof that the room mutant is equivalent |
 | `make check-mutant-select` | the proof that the selection's seed-2 survivor (`lse_select.sv:65`) is equivalent, about 4 minutes |
-| `make signoff` | the full rebuild of the four releases, one after another. Once a release's views exist, its sign-off run with the release bars (`--release`, which `SIGNOFF_FLAGS=` leaves out) and its own checks start in the background while the next release builds. The start and end of every step go into `build/signoff/times.txt`, and the target fails unless every sign-off run gives SIGNOFF PASS and every own check passes |
+| `make signoff` | the full rebuild of the four releases, one after another. Once a release's views exist, its sign-off run with the release bars (`--release`, which `SIGNOFF_FLAGS=` leaves out) and its own checks start in the background while the next release builds; one sign-off run goes at a time. The start and end of every step go into `build/signoff/times.txt`, and the target fails unless every sign-off run gives SIGNOFF PASS and every own check passes |
 
 The block is flat, so the sign-off command's flat timing is the sign-off
 timing.
