@@ -264,7 +264,7 @@ Drain latency
 ~~~~~~~~~~~~~
 
 A record is in flight from its first beat until 60 cycles after the edge
-that accepts its last beat, or, if its first beat is accepted during a
+that accepts its last beat, or, if any of its beats is accepted during a
 drain, until 62 cycles after the edge at which that drain's last beat is
 taken, whichever is later. With no record in flight and ``bev_tready`` high,
 ``bev_tvalid`` is high in cycle 9 at the latest, counting the cycle that ends

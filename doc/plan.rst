@@ -246,7 +246,9 @@ edge L, the last record leaves selection at L+11 and the first softmax stage
 at L+27, its bundle starts at L+41, and its last slot's write cycle ends at
 L+61, so the drain starts at L+62 at the earliest. A marker accepted at L+61
 or later gives the first beat in cycle 8, and one at L+60 in cycle 9: hence 60
-cycles. A drain holds at most four records in the front end (selection, the
+cycles. A record whose last beat is accepted after the marker takes the new
+tag and waits for that drain, even if its first beats came before the marker.
+A drain holds at most four such records in the front end (selection, the
 two softmax stages and a waiting bundle). With Z the edge of the drain's last
 zero write, their bundles start at Z+2, Z+18, Z+34 and Z+50, the last one's
 write cycle ends at Z+70, and the drain's last beat is taken at Z+7 at the
