@@ -47,6 +47,14 @@ docs:
 check-slices: $(BUILD)/6_final.odb
 	openroad -python -no_splash -exit flow/slices.py $(BUILD)/6_final.odb --check
 
+# Sign-off inputs
+# Every file that a release's sign-off run reads is made by the build targets
+# of that release and of those before it, or is committed (a dry run of make,
+# about a second).
+.PHONY: check-signoff-inputs
+check-signoff-inputs:
+	$(PYTHON) tests/signoff_inputs/run.py
+
 # Sign-off
 # The four releases are built in turn, each on the final database of the one
 # before it. Once a release's views exist, its sign-off run and the project's
@@ -56,7 +64,8 @@ check-slices: $(BUILD)/6_final.odb
 # whole-block route went over the machine's 47 GiB (run R13). Every step that
 # can run does, and the target fails if any step failed or any sign-off run
 # gave less than SIGNOFF PASS. Each step's start and end go into
-# build/signoff/times.txt.
+# build/signoff/times.txt. First, a dry run of make checks that each
+# release's build makes every file that its sign-off run reads.
 SIGNOFF_RELEASES := lse lse_clip lse_spare lse_held
 SIGNOFF_TIMES := build/signoff/times.txt
 
@@ -159,6 +168,7 @@ signoff:
 	  chain=$$!; \
 	  background="$$background checks/$$name:$$chain"; \
 	}; \
+	step "sign-off inputs" $(SIGNOFF_MAKE) check-signoff-inputs || status=1; \
 	$(foreach release,$(SIGNOFF_RELEASES),$(call signoff_release,$(release))) \
 	touch build/signoff/builds.done; \
 	for job in $$background; do \

@@ -30,7 +30,9 @@ $(LSE_BUILD)/1_floorplan.odb: $(LSE_BUILD)/stamps/floorplan
 	$(PHYS_ENV) $(OPENROAD) flow/floorplan.tcl > $(LSE_BUILD)/logs/floorplan.log 2>&1 \
 	  || { tail -20 $(LSE_BUILD)/logs/floorplan.log; exit 1; }
 
-$(LSE_BUILD)/2_place.odb: $(LSE_BUILD)/stamps/place
+# The place stage also writes the slice record that release 1.2's spare
+# placement reads
+$(LSE_BUILD)/2_place.odb $(LSE_BUILD)/slices.json &: $(LSE_BUILD)/stamps/place
 	@mkdir -p $(LSE_BUILD)/logs
 	$(PHYS_ENV) $(OPENROAD) flow/place.tcl > $(LSE_BUILD)/logs/place.log 2>&1 \
 	  || { tail -20 $(LSE_BUILD)/logs/place.log; exit 1; }

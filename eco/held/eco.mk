@@ -150,8 +150,11 @@ $(HELD_BUILD)/held.png: $(HELD_BUILD)/6_final.gds $(HELD_BUILD)/used_cells.txt e
 	klayout -zz -r eco/clip/picture.py -rd layout=$(HELD_BUILD)/6_final.gds -rd boxes=$(HELD_BUILD)/used_cells.txt \
 	  -rd properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd output=$@
 
+# The release's build makes every file that its sign-off run reads: the
+# patched copy (the design's files, bench and model), its synthesis
+# (files.synth) and the final database and GDS
 .PHONY: eco-held
-eco-held: $(HELD_BUILD)/6_final.gds $(HELD_BUILD)/held.png
+eco-held: $(HELD_SRC)/applied $(HELD_BUILD)/synth.v $(HELD_BUILD)/6_final.gds $(HELD_BUILD)/held.png
 
 # Hand-off views of release 1.3, with the frozen flow's view script
 HELD_VIEWS_DIR := $(HELD_BUILD)/views

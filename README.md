@@ -72,8 +72,13 @@ release 1.3's route was ended for want of memory), and content stamps kept
 what had finished, as R12's three did. Release 1.2, whose base layers release 1.3
 keeps, stays declared at 448088d ([run R12](runs/r12_closing.rst)), release 1.1 at
 733ff92 ([run R11](runs/r11_closing.rst)) and release 1.0 at fcbdae5
-([run R8](runs/r8_closing.rst)). Commits after eca601f change only
-documents and run records. How each release closed is told in [the plan,
+([run R8](runs/r8_closing.rst)). Commits after eca601f change documents
+and run records and, at the commit that adds the sign-off inputs check,
+only build rules: release 1.3's build (`make eco-held`) now also makes its
+patched copy and that copy's synthesis, which its sign-off run reads, so that
+`make signoff` from an empty build folder finds them, and the place rule
+names the slice record that it writes. No stage's inputs change, so no
+database of R13 is remade. How each release closed is told in [the plan,
 Closure](doc/plan.rst#closure).
 
 Closed: the specification and interface, the reference model, the full-size
@@ -85,7 +90,7 @@ bench, metal change, route stage and declaration.
 
 Open (none of these stands against a sign-off check):
 
-- The whole `make signoff` from an empty build folder has not run as one invocation: from R13's step times it comes to about 8 h on this machine (release 1.0's build alone 2 h 58 min), over the 5 h 30 min asked for and over a working session, so R13 ran it in three invocations on one build folder ([run R13](runs/r13_signoff.rst)). Its sign-off runs now go one at a time, since three side by side beside a whole-block route went over the machine's 47 GiB.
+- The whole `make signoff` from an empty build folder has not run as one invocation: from R13's step times it comes to about 8 h on this machine (release 1.0's build alone 2 h 58 min), over the 5 h 30 min asked for and over a working session, so R13 ran it in three invocations on one build folder ([run R13](runs/r13_signoff.rst)). Its sign-off runs now go one at a time, since three side by side beside a whole-block route went over the machine's 47 GiB. Since the sign-off inputs check was added, release 1.3's build makes its patched copy and synthesis before its sign-off run starts; that check and a partial sign-off of release 1.3 on them show it (see Status), but no whole invocation has run since.
 - A route of only the touched nets is not proven on this block: for release 1.3 the router's incremental route stopped on DRT-1231 and, once clean, crashed writing back (H2), the route with neighbours cleared stopped on DRT-1231 (H4) and the special-net route left 4 checker markers (H3), so release 1.3 routes every signal wire again and replaces 13 metal and via masks ([runs H1 to H9](runs/h1_held_build.rst), [run H3](runs/h3_held_special.rst)); release 1.2's tie nets failed the same way ([runs SP1 to SP4](runs/sp1_spare_route.rst)).
 - The 1.3 bench has listed weaknesses, among them no run that checks the edge at which `TILES` counts a marker, on which the read sequence rests ([tests, Weaknesses of the 1.3 bench](tests/README.md#weaknesses-of-the-13-bench)).
 - After release 1.3 the spares left reach the north band's top rows less well than the plan's 32 um (inverters 51.4 um, buffers 57.2 um, flops 40.9 um) ([integration notes, Release 1.3](doc/integration.rst#release-1-3)).
@@ -129,7 +134,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the test command: model tests, documents, sign-off function checks (lock, design, bench, coverage, mutants), the room mutant proof, the flow through placement, the early sign-off run and the floorplan check, for release 1.1 the patched model's tests and `signoff run signoff/lse_clip.toml --only lock,design,bench`, for release 1.2 its configuration read whole and `signoff run signoff/lse_spare.toml --only lock,design`, and for release 1.3 the patched model's tests and `signoff run signoff/lse_held.toml --only lock,design,bench` |
+| `bash .ci/run` | the test command: model tests, documents, sign-off function checks (lock, design, bench, coverage, mutants), the room mutant proof, the flow through placement, the early sign-off run and the floorplan check, for release 1.1 the patched model's tests and `signoff run signoff/lse_clip.toml --only lock,design,bench`, for release 1.2 its configuration read whole and `signoff run signoff/lse_spare.toml --only lock,design`, and for release 1.3 the patched model's tests and `signoff run signoff/lse_held.toml --only lock,design,bench`; also the sign-off inputs check |
 | `make bench` | every bench run in Verilator |
 | `make place` | synthesis, floorplan and placement into `build/lse/` |
 | `make gds` | clock tree, shift hold repair, global and detailed routing, the ECO stage, the threshold swap, fill and GDS |
@@ -154,7 +159,8 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make eco-held-special` | study (run H3): the touched nets alone routed with every other net special and their line ends padded |
 | `make check-mutant-room` | the proof that the room mutant is equivalent |
 | `make check-mutant-select` | the proof that the selection's seed-2 survivor (`lse_select.sv:65`) is equivalent, about 4 minutes |
-| `make signoff` | the full rebuild of the four releases, one after another. Once a release's views exist, its sign-off run with the release bars (`--release`, which `SIGNOFF_FLAGS=` leaves out) and its own checks start in the background while the next release builds; one sign-off run goes at a time. The start and end of every step go into `build/signoff/times.txt`, and the target fails unless every sign-off run gives SIGNOFF PASS and every own check passes |
+| `make check-signoff-inputs` | a dry run of make that checks that every file a release's sign-off run reads is committed or made by the build targets run before it ([tests, Sign-off inputs](tests/README.md#sign-off-inputs)) |
+| `make signoff` | the sign-off inputs check, then the full rebuild of the four releases, one after another. Once a release's views exist, its sign-off run with the release bars (`--release`, which `SIGNOFF_FLAGS=` leaves out) and its own checks start in the background while the next release builds; one sign-off run goes at a time. The start and end of every step go into `build/signoff/times.txt`, and the target fails unless every sign-off run gives SIGNOFF PASS and every own check passes |
 
 The block is flat, so the sign-off command's flat timing is the sign-off
 timing.

@@ -25,6 +25,7 @@ cannot reach.
 | Spare cells | `make eco-spare-check` | release 1.2's spare cells against their plan on the ECO's final database (Spare cells below) |
 | Spare cells refused | `make eco-spare-check-bad` | a broken copy of that database fails the spare check on exactly its two faults |
 | Room mutant | `make check-mutant-room` | the drain's surviving mutant proven equivalent to the RTL in Yosys, and a mutant of the same compare that differs refused |
+| Sign-off inputs | `make check-signoff-inputs` | every path that a release's sign-off configuration and its design file name is committed or made by the build targets that `make signoff` runs before that release's sign-off, by a dry run of make (`tests/signoff_inputs/run.py`, about a second); the first step of `make signoff` and a CI step |
 | Select mutant | `make check-mutant-select` | the selection's surviving mutant proven equivalent to the RTL, given the order of the stage lists that SBY proves, and a mutant of the same OR that differs refused |
 
 ## Counter limits
@@ -331,6 +332,25 @@ so the copy's load is checked in two edges. A swap of two bits is caught
 only when the two sums differ in one of them, as bits 3 and 4 do in
 capture 0.
 
+## Sign-off inputs
+
+`make signoff` starts each release's sign-off run once that release's build
+targets have ended, while the project's own checks of the release start
+beside it. `tests/signoff_inputs/run.py` reads each release's sign-off
+configuration and the design file that it names, takes every string in them
+that has the form of a path, and passes it only if it is in the tree or, for
+a path under `build/`, if a dry run of make (`make -n --debug=v`) on the
+build targets of that release and of the releases before it lists it. A path
+inside a patched copy counts as made when the copy's `applied` marker is
+listed and the path's source is in the tree, since one rule writes the whole
+copy.
+
+What it does not cover: it reads make's dependency graph, not a build, so a
+rule that lists a file but fails to write it passes here; a file that a
+stage writes without a rule that names it makes the dry run stop, which
+fails the check (as the slice record did); and it does not look at files
+that the own checks rewrite while a sign-off run reads them.
+
 ## Seen to fail
 
 | Check | Bad input | Result |
@@ -346,6 +366,8 @@ capture 0.
 | spare check | a copy of the trial database of release 1.2 written by `tests/cases/spare_bad.py` (Spare cells below) | `spare check: FAIL (2 misses: inputs, outputs)`, exit status 1 |
 | spare check, used mode | two copies of release 1.3's database written by `tests/cases/held_spare_bad.py`, one with an unused spare's input off its tie net, one with a used copy flop's scan enable back on its tie net | `spare check: FAIL (1 misses: inputs)` and `spare check: FAIL (1 misses: used)`, each exit status 1 (`make eco-held-check-bad`) |
 | reset from X, release 1.3 | `tests/xreset/run.py --release 1.3` on release 1.1's patched RTL | `XRESET FAIL with 2 errors` (`ID` and the read of 0x018), exit status 1 |
+| sign-off inputs | the tree with release 1.3's build rules as they were at commit 6d49a5c, whose `eco-held` did not make the patched copy or its synthesis | `lse_held: FAIL, 18 of 28 named paths missing` (the fifteen RTL files, the bench and the model of `build/lse_held/src/`, and `build/lse_held/synth.v`), `signoff inputs: FAIL (18 misses)`, exit status 1 |
+| sign-off inputs | the tree with the placement rule as it was at commit 6d49a5c, which did not name the slice record `build/lse/slices.json` that the place stage writes and release 1.2's spare placement reads | `signoff inputs: FAIL (make -n ... exited 2: make: *** No rule to make target 'build/lse/slices.json', needed by 'build/lse_spare/stamps/place'.  Stop.)`, exit status 1 |
 | select mutant proof | the same proof against bit 0 of the OR's result held at 0 (`--mutant result_bit0_low --equivalence-only`) | `mutant_select result_bit0_low: FAIL (2 of 1090 compared bits unproven at list_logit[48], list_q[104], 18.7 s)`, exit status 1 |
 | select order proof | the order step run by hand on the `result_bit0_low` copy in place of the committed RTL | SBY's induction step fails on the order of `list_q` after 4 s (`DONE (UNKNOWN, rc=4)`), which the script takes as FAIL |
 | `selection`, merge ranks | copies of the RTL in `/tmp` with bit 0 of the OR's result held at 0 on line 65, and on line 59, at each rank and entry of each of the four merges (288 mutants, picked at run time) | all 288 fail the run. With the case files from before the merge-rank tiles, 84 of the 144 on line 65 and 85 of the 144 on line 59 passed it. `result_bit0_low` fails 8 beats of tile 14 (cells 60, 61, 188 and 190) |
