@@ -565,6 +565,19 @@ Utilization counts standard cells, taps and macros over the core.
      - 0
      - as R12 and H9; 9,520 s for the third invocation, about 8 h for the
        whole build
+   * - I1
+     - f5484a3, an empty build folder
+     - ``make check-signoff-inputs`` PASS; release 1.3's patched copy and
+       synthesis, and ``signoff run signoff/lse_held.toml --only
+       lock,design,bench,coverage,gatesim,size,equiv``: five checks pass,
+       equiv and gatesim's final netlist run need the final database, not
+       built
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 55,912 cells after synthesis
 
 Records of the runs that decided something:
 
@@ -596,6 +609,7 @@ Records of the runs that decided something:
 - H1 to H9, building and routing release 1.3's metal change
 - H3, the special-net route of release 1.3 with padded line ends
 - R13, the make signoff of the four releases in three invocations on one build folder, which declares release 1.3
+- I1, release 1.3's sign-off inputs made by its build
 
 A clean-checkout ``make signoff THREADS=12`` at 12610c3 reproduced R8 and
 its mutant draw had one survivor, 29 of 30: ``u_drain.reserved_q[0]`` held
