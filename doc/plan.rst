@@ -1723,6 +1723,8 @@ of 14). The whole script, with release 1.3's two steps (the patched model's
 tests and ``signoff run signoff/lse_held.toml --only lock,design,bench``),
 ran at 47274a3 in a fresh clone with an empty HOME and ``THREADS=4``,
 beside two route runs and a sign-off run: 13 of 13 steps passed in 21 min
-37 s (release 1.3's bench step 104 s). Later commits change documents, run
-records, the route stage's comments and the pending list, none of the
-files that CI runs but the documents, which ``make docs`` checks.
+37 s (release 1.3's bench step 104 s). At f5484a3, which adds the sign-off
+inputs step, ``bash .ci/run`` in a fresh clone with an empty HOME and
+``THREADS=4`` passed 14 of 14 steps in 17 min 14 s (the sign-off inputs step
+2 s). Later commits change documents and run records, which ``make docs``
+checks.
