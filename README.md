@@ -73,8 +73,8 @@ what had finished, as R12's three did. Release 1.2, whose base layers release 1.
 keeps, stays declared at 448088d ([run R12](runs/r12_closing.rst)), release 1.1 at
 733ff92 ([run R11](runs/r11_closing.rst)) and release 1.0 at fcbdae5
 ([run R8](runs/r8_closing.rst)). Commits after eca601f change documents
-and run records and, at the commit that adds the sign-off inputs check,
-only build rules: release 1.3's build (`make eco-held`) now also makes its
+and run records and, at f5484a3, build rules, CI and the new sign-off
+inputs check (`make check-signoff-inputs`): release 1.3's build (`make eco-held`) now also makes its
 patched copy and that copy's synthesis, which its sign-off run reads, so that
 `make signoff` from an empty build folder finds them, and the place rule
 names the slice record that it writes. No stage's inputs change, so no
