@@ -90,7 +90,7 @@ bench, metal change, route stage and declaration.
 
 Open (none of these stands against a sign-off check):
 
-- The whole `make signoff` from an empty build folder has not run as one invocation: from R13's step times it comes to about 8 h on this machine (release 1.0's build alone 2 h 58 min), over the 5 h 30 min asked for and over a working session, so R13 ran it in three invocations on one build folder ([run R13](runs/r13_signoff.rst)). Its sign-off runs now go one at a time, since three side by side beside a whole-block route went over the machine's 47 GiB. Since the sign-off inputs check was added, release 1.3's build makes its patched copy and synthesis before its sign-off run starts; run I1 ([record](runs/i1_signoff_inputs.rst)) built them from an empty build folder and `signoff run signoff/lse_held.toml` passed lock, design (14 of 14), bench (16 of 16), coverage and size on them, and gatesim's twelve runs on the synthesis netlist; the checks that need release 1.3's final database were not run there, and no whole invocation has run since.
+- Run I2 (`runs/i2_times.txt`): one `make signoff THREADS=12` at 7949500 from an empty build folder exited 0 in 18,459 s (5 h 8 min), SIGNOFF PASS for lse, lse_clip, lse_spare and lse_held, every own check passing; the record below predates it. Earlier: from R13's step times it comes to about 8 h on this machine (release 1.0's build alone 2 h 58 min), over the 5 h 30 min asked for and over a working session, so R13 ran it in three invocations on one build folder ([run R13](runs/r13_signoff.rst)). Its sign-off runs now go one at a time, since three side by side beside a whole-block route went over the machine's 47 GiB. Since the sign-off inputs check was added, release 1.3's build makes its patched copy and synthesis before its sign-off run starts; run I1 ([record](runs/i1_signoff_inputs.rst)) built them from an empty build folder and `signoff run signoff/lse_held.toml` passed lock, design (14 of 14), bench (16 of 16), coverage and size on them, and gatesim's twelve runs on the synthesis netlist; the checks that need release 1.3's final database were not run there, and no whole invocation has run since.
 - A route of only the touched nets is not proven on this block: for release 1.3 the router's incremental route stopped on DRT-1231 and, once clean, crashed writing back (H2), the route with neighbours cleared stopped on DRT-1231 (H4) and the special-net route left 4 checker markers (H3), so release 1.3 routes every signal wire again and replaces 13 metal and via masks ([runs H1 to H9](runs/h1_held_build.rst), [run H3](runs/h3_held_special.rst)); release 1.2's tie nets failed the same way ([runs SP1 to SP4](runs/sp1_spare_route.rst)).
 - The 1.3 bench has listed weaknesses, among them no run that checks the edge at which `TILES` counts a marker, on which the read sequence rests ([tests, Weaknesses of the 1.3 bench](tests/README.md#weaknesses-of-the-13-bench)).
 - After release 1.3 the spares left reach the north band's top rows less well than the plan's 32 um (inverters 51.4 um, buffers 57.2 um, flops 40.9 um) ([integration notes, Release 1.3](doc/integration.rst#release-1-3)).
