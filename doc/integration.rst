@@ -539,8 +539,9 @@ included, and only connections and wires change (the sign-off's frozen
 check, with ``base_layers`` kept). The views are written into
 ``build/lse_held/views/`` by ``make eco-held-views``, with the same file
 names as before. Figures in this section come from run H9 (run record H1 to H9) and its
-sign-off runs, and run R13, which declares release 1.3 at eca601f (run
-record R13), gave the same.
+sign-off runs. Run R13, which declares release 1.3 at eca601f (run record
+R13), and run I2, one ``make signoff`` from an empty build folder at
+7949500 (run record I2), gave the same.
 
 ========================  ==============================  ==============================
 Item                      Release 1.2                     Release 1.3

@@ -1576,15 +1576,15 @@ Release 1.3
 Release 1.3 adds ``LAST_CLIPPED`` (interface, Clipped bytes) as a
 metal-only change on release 1.2's final database, from 57 of its spares
 (Spares taken by release 1.3 above). It is declared at eca601f by run R13
-(run record R13): ``make signoff THREADS=12`` in three invocations on one
-clean clone's build folder, the third of which built release 1.3, gave
-SIGNOFF PASS with the release bars for the four releases and passed every
-own check. Its figures equal those of the development run H9 (run record
-H1 to H9), which routed the block again, as releases 1.1 and 1.2 do. One
-invocation from an empty folder would take about 8 hours on that machine
-(release 1.0 alone took 2 h 58 min to build), and three sign-off runs side
-by side beside release 1.3's route went over its 47 GiB, so the sign-off
-runs now go one at a time.
+(run record R13): ``make signoff THREADS=12``, which built release 1.3,
+gave SIGNOFF PASS with the release bars for the four releases and passed
+every own check. Its figures equal those of the development run H9 (run record
+H1 to H9), which routed the block again, as releases 1.1 and 1.2 do.
+Three sign-off runs side by side beside release 1.3's route went over the
+machine's 47 GiB, so the sign-off runs go one at a time. One invocation
+from an empty build folder, run I2 at 7949500 (run record I2), built the
+four releases and signed them off with the release bars in 18,459 s
+(5 h 8 min), with the same figures and every own check passing.
 
 The first build (H1) followed the spare plan: copy flops at the count and
 an AOI22 multiplexer in front of the read data. It missed setup at SS by

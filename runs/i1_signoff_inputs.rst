@@ -36,9 +36,9 @@ checks pass: design 14 of 14, bench 16 of 16 (16 cycles per pixel, drain
 latency 8), coverage 3 of 3, size 2 of 2, and gatesim's twelve runs on the
 synthesis netlist. ``equiv`` and gatesim's run on the final netlist need
 release 1.3's final database, which this run did not build: it rests on
-releases 1.0 to 1.2 and takes the whole rebuild (about 8 h, run R13).
-``power`` and ``ir`` need it too and were not run.
+releases 1.0 to 1.2 and takes the whole rebuild. ``power`` and ``ir`` need
+it too and were not run.
 
-Not run: the whole ``make signoff`` from an empty build folder at this
-commit, which takes longer than a working session here; the last whole
-rebuild is R13's, in three invocations.
+Not run here: the whole ``make signoff`` from an empty build folder. Run I2
+(run record I2) ran it at 7949500, after f5484a3, and it exited 0 with
+SIGNOFF PASS for the four releases.

@@ -254,3 +254,8 @@ and own check beside a build. That is over the 5 h 30 min that the
 declaration asked for and longer than a working session here, and the
 target is not met; release 1.0 alone took 2 h 58 min, where R12's machine
 built releases 1.0 and 1.1 in 2 h 43 min.
+
+Run I2 (run record I2) later ran the whole target in one invocation from
+an empty build folder at 7949500: 18,459 s (5 h 8 min) on its machine, with
+release 1.0's build in 6,885 s, and gave the sign-off and own-check figures of
+this run.

@@ -563,8 +563,7 @@ Utilization counts standard cells, taps and macros over the core.
      - +5.21, +3.72, +5.29, +4.52 at FF
      - 0
      - 0
-     - as R12 and H9; 9,520 s for the third invocation, about 8 h for the
-       whole build
+     - as R12 and H9; 9,520 s for the third invocation
    * - I1
      - f5484a3, an empty build folder
      - ``make check-signoff-inputs`` PASS; release 1.3's patched copy and
@@ -578,6 +577,18 @@ Utilization counts standard cells, taps and macros over the core.
      - -
      - -
      - 55,912 cells after synthesis
+   * - I2
+     - 7949500, an empty build folder
+     - ``make signoff THREADS=12`` in one invocation: the four releases
+       built, SIGNOFF PASS with the release bars for the four releases and
+       every own check passing, exit 0
+     - +7.40 (lse), +6.64 (lse_clip), +3.22 (lse_spare), +3.92 (lse_held)
+       at sign-off
+     - 0
+     - +5.21, +3.72, +5.29, +4.52 at FF
+     - 0
+     - 0
+     - as R13; 18,459 s (5 h 8 min) for the whole invocation
 
 Records of the runs that decided something:
 
@@ -610,6 +621,7 @@ Records of the runs that decided something:
 - H3, the special-net route of release 1.3 with padded line ends
 - R13, the make signoff of the four releases in three invocations on one build folder, which declares release 1.3
 - I1, release 1.3's sign-off inputs made by its build
+- I2, the make signoff of the four releases in one invocation from an empty build folder
 
 A clean-checkout ``make signoff THREADS=12`` at 12610c3 reproduced R8 and
 its mutant draw had one survivor, 29 of 30: ``u_drain.reserved_q[0]`` held

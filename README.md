@@ -41,7 +41,7 @@ metal-only change from those spares. Each figure names the run that made it.
 | Detailed routing | no marker | 0 after the eighth pass and after the ECO's reroute, no judged deck marker (R8) | 0 after the eighth pass of the whole-block route, no judged deck marker (E8) | 0 after the whole-block route, no judged deck marker (R12); a route of the tie nets alone failed (SP1 to SP3) | 0 after the whole-block route, no judged deck marker (R13); routes of the touched nets alone failed (H2 to H4) |
 | Frozen figures | release 1.1: at most 700 added, 0 moved; release 1.2: at most 614 added, 0 moved, netlist and logic kept; release 1.3: none added, removed, resized or moved, base layers kept | - | 569 added, 0 moved (E8 sign-off) | 614 added, 0 moved, removed or resized, 32,978 nets rerouted (R12 sign-off) | 0 added, removed, resized or moved; base layers and V7 to M9 kept, 13 masks replaced; 32,393 nets rerouted (R13 sign-off) |
 | Spare cells | 0.8 to 1.5% of release 1.1's cells, within the plan's reach (release 1.2) | - | - | 614 in 46 modules, 0.90%; every kind within 28.6 to 30.7 um of every row point (plan 32 um), clock gates 128.5 um (plan 130 um); the held copy's groups met; every input tied, no output loaded (R12 `make eco-spare-check`) | 57 used, the 557 left on their tie nets (R13 `make eco-held-check`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks (R8, R10, R11, R12) | SIGNOFF PASS with the release bars, 30 checks (E8, R11, R12) | SIGNOFF PASS with the release bars, 30 checks (R12) | SIGNOFF PASS with the release bars, 30 checks (H9, R13) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks (R8, R10, R11, R12, R13, I2) | SIGNOFF PASS with the release bars, 30 checks (E8, R11, R12, R13, I2) | SIGNOFF PASS with the release bars, 30 checks (R12, R13, I2) | SIGNOFF PASS with the release bars, 30 checks (H9, R13, I2) |
 
 Release 1.0's figures come from run R8, one `make signoff THREADS=12` in a
 clean clone at commit fcbdae5. Runs R10 (cc7dd04), R11 (733ff92) and R12
@@ -52,33 +52,26 @@ the same database with the same sign-off figures. Release 1.2's figures come
 from run R12 ([record](runs/r12_closing.rst)): a clean clone with an empty
 build folder, built in three make invocations and signed off by `make
 signoff THREADS=12` at commit 448088d, with the floorplan check rerun at 1f3f499. Release 1.3's figures come
-from run R13 ([record](runs/r13_signoff.rst)): the third `make signoff
-THREADS=12` invocation, at commit eca601f, on the build folder of a clean
-clone whose first two invocations had rebuilt releases 1.0 to 1.2; it
-built release 1.3 and signed off all four releases. They equal those of
-the development run H9 ([record](runs/h1_held_build.rst)). The SRAM figures rest on the kit's
-typical-only macro view and are estimates.
+from run R13 ([record](runs/r13_signoff.rst)), `make signoff THREADS=12`
+at commit eca601f, which built release 1.3 and signed off all four
+releases. They equal those of the development run H9 ([record](runs/h1_held_build.rst)). Run I2
+([record](runs/i2_signoff.rst)) gave every sign-off and own-check figure
+of the four releases again, and the same layout pictures. The SRAM figures
+rest on the kit's typical-only macro view and are estimates.
 
 ## Status
 
-All four releases are signed off. Release 1.3, the metal change for the
-held wafers, is declared at commit eca601f: in run R13 ([record](runs/r13_signoff.rst)) the third
-`make signoff THREADS=12` invocation exited 0 with SIGNOFF PASS and the
-release bars for `lse` (29 checks), `lse_clip` (30), `lse_spare` (30) and
-`lse_held` (30), and every own check of each release passed. It was not one
-invocation from an empty build folder: three invocations ran on one clone's
-build folder (the first stopped after release 1.2's route, the second after
-release 1.3's route was ended for want of memory), and content stamps kept
-what had finished, as R12's three did. Release 1.2, whose base layers release 1.3
-keeps, stays declared at 448088d ([run R12](runs/r12_closing.rst)), release 1.1 at
-733ff92 ([run R11](runs/r11_closing.rst)) and release 1.0 at fcbdae5
-([run R8](runs/r8_closing.rst)). Commits after eca601f change documents
-and run records and, at f5484a3, build rules, CI and the new sign-off
-inputs check (`make check-signoff-inputs`): release 1.3's build (`make eco-held`) now also makes its
-patched copy and that copy's synthesis, which its sign-off run reads, so that
-`make signoff` from an empty build folder finds them, and the place rule
-names the slice record that it writes. No stage's inputs change, so no
-database of R13 is remade. How each release closed is told in [the plan,
+All four releases are signed off by one invocation from an empty build
+folder: in run I2 ([record](runs/i2_signoff.rst)) `make signoff
+THREADS=12` at commit 7949500 exited 0 in 18,459 s (5 h 8 min), with
+SIGNOFF PASS and the release bars for `lse` (29 checks), `lse_clip` (30),
+`lse_spare` (30) and `lse_held` (30), and every own check of each release
+passing. Release 1.3, the metal change for the held wafers, is declared at
+eca601f ([run R13](runs/r13_signoff.rst)), release 1.2, whose base layers
+release 1.3 keeps, at 448088d ([run R12](runs/r12_closing.rst)), release
+1.1 at 733ff92 ([run R11](runs/r11_closing.rst)) and release 1.0 at
+fcbdae5 ([run R8](runs/r8_closing.rst)). Commits after 7949500 change
+documents and run records only. How each release closed is told in [the plan,
 Closure](doc/plan.rst#closure).
 
 Closed: the specification and interface, the reference model, the full-size
@@ -90,7 +83,6 @@ bench, metal change, route stage and declaration.
 
 Open (none of these stands against a sign-off check):
 
-- Run I2 (`runs/i2_times.txt`): one `make signoff THREADS=12` at 7949500 from an empty build folder exited 0 in 18,459 s (5 h 8 min), SIGNOFF PASS for lse, lse_clip, lse_spare and lse_held, every own check passing; the record below predates it. Earlier: from R13's step times it comes to about 8 h on this machine (release 1.0's build alone 2 h 58 min), over the 5 h 30 min asked for and over a working session, so R13 ran it in three invocations on one build folder ([run R13](runs/r13_signoff.rst)). Its sign-off runs now go one at a time, since three side by side beside a whole-block route went over the machine's 47 GiB. Since the sign-off inputs check was added, release 1.3's build makes its patched copy and synthesis before its sign-off run starts; run I1 ([record](runs/i1_signoff_inputs.rst)) built them from an empty build folder and `signoff run signoff/lse_held.toml` passed lock, design (14 of 14), bench (16 of 16), coverage and size on them, and gatesim's twelve runs on the synthesis netlist; the checks that need release 1.3's final database were not run there, and no whole invocation has run since.
 - A route of only the touched nets is not proven on this block: for release 1.3 the router's incremental route stopped on DRT-1231 and, once clean, crashed writing back (H2), the route with neighbours cleared stopped on DRT-1231 (H4) and the special-net route left 4 checker markers (H3), so release 1.3 routes every signal wire again and replaces 13 metal and via masks ([runs H1 to H9](runs/h1_held_build.rst), [run H3](runs/h3_held_special.rst)); release 1.2's tie nets failed the same way ([runs SP1 to SP4](runs/sp1_spare_route.rst)).
 - The 1.3 bench has listed weaknesses, among them no run that checks the edge at which `TILES` counts a marker, on which the read sequence rests ([tests, Weaknesses of the 1.3 bench](tests/README.md#weaknesses-of-the-13-bench)).
 - After release 1.3 the spares left reach the north band's top rows less well than the plan's 32 um (inverters 51.4 um, buffers 57.2 um, flops 40.9 um) ([integration notes, Release 1.3](doc/integration.rst#release-1-3)).
